@@ -78,8 +78,8 @@ the two macros is the fix. The routed wire is 582 mm long.
 The flow stops at a routed database with a marker, so the final stage
 (fill, views, extraction) was run on a copy of it, with the fillers of
 every threshold flavour (the stage had failed with DPL-0050 when offered
-the LVT fillers alone). With parasitics extracted by the kit's rules the
-routed layout gave::
+the LVT fillers alone). The stage then extracted parasitics with the
+kit's rules and reported::
 
     setup_wns_ss_ps  32.6
     setup_tns_ss_ps  0.0
@@ -87,9 +87,13 @@ routed layout gave::
     hold_wns_ff_ps   -38.6
     hold_tns_ff_ps   -6861.4
 
-Setup is met with 32.6 ps to spare, so the global-route estimate was about
-100 ps pessimistic, while hold misses by 38.6 ps at FF. The GDS was
-streamed from the final DEF.
+Correction: these figures were timed without wire parasitics.
+``extract_parasitics`` fills only the database's RC network, and the timer
+sees the parasitics once the SPEF is read back, which the stage did not
+do. The same final database, timed again with its ``final.spef`` read for
+SS and for FF, gives setup -53.2 ps at SS and hold -43.1 ps at FF. The
+final stage, the detailed-route report and the project's report scripts
+now read the extracted SPEF back. The GDS was streamed from the final DEF.
 
 Some sign-off groups were run on these views (``signoff run ... -D
 run=build/moira_sve_r04 --only ...``). The whole sign-off has not been run.

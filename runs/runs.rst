@@ -17,6 +17,6 @@ R00    b999b17  Synthesis       -         -          -         -         -      
 R01    b999b17  Repair          -70.7     -791.0     5.3       -         -      11,405.6   r01_trial_placement.rst
 R02    a513217  Repair          0.8       0.0        5.3       -         -      11,617.5   r02_pipelined_placement.rst
 R03    a513217  Global route    -58.5     -17,991.0  -128.3    0         -      12,365.0   r03_first_route.rst
-R04    a513217  Final views     32.6      0.0        -38.6     0         1      12,441.9   r04_routed.rst
+R04    a513217  Final views     -53.2     -          -43.1     0         1      12,441.9   r04_routed.rst
 R05    a513217  Route repair    -43.0     -3,987.9   -11.0     0         -      12,730.4   r05_route_repair.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================

@@ -221,8 +221,7 @@ set first_corner [lindex $corners 0]
 set parasitics   [open_scene $first_mode $first_corner ""]
 set spef ""
 if {$parasitics eq "extracted"} {
-    set spef [file rootname $layout]_clock_report.spef
-    write_spef $spef
+    set spef $::extracted_spef
 }
 set results [measure_scene $first_mode $first_corner]
 set slews   [measure_slews $first_mode $first_corner]

@@ -58,8 +58,13 @@ proc open_layout {layout corner mode {spef ""}} {
         read_spef $spef
         return spef
     }
+    # Extraction fills the database's RC network only; the timer sees the
+    # parasitics once they are written and read back
     if {[layout_is_routed]} {
         extract_parasitics -ext_model_file $rcx_rules
+        set ::extracted_spef [file rootname $layout]_extracted_[pid].spef
+        write_spef $::extracted_spef
+        read_spef $::extracted_spef
         return extracted
     }
     source $kit_dir/setRC.tcl

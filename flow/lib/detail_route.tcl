@@ -31,4 +31,7 @@ if {$antenna_nets > 0} {
 # Extraction drops the router's patches, so the database is written first
 save_stage 9_detail_route
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $run_dir/9_detail_route.spef
+read_spef -corner ss $run_dir/9_detail_route.spef
+read_spef -corner ff $run_dir/9_detail_route.spef
 report_stage 9_detail_route

@@ -6,7 +6,7 @@
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
-open_stage 9_detail_route
+open_stage 9_2_eco
 
 # Filler only: decap cells inserted after routing can break spacing to
 # wires. With the LVT fillers alone the placer found none for the RVT
@@ -42,9 +42,13 @@ write_verilog -remove_cells $physical_only $run_dir/final.v
 # Extracted timing
 # ----------------------------------------------------------------------------
 
-# Extraction drops the router's patches, so the views are written first
+# Extraction drops the router's patches, so the views are written first.
+# It fills the database's RC network only: the timer sees the parasitics
+# once they are read back, for each corner.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $run_dir/final.spef
+read_spef -corner ss $run_dir/final.spef
+read_spef -corner ff $run_dir/final.spef
 report_stage 10_final
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $run_dir/reports/10_setup_paths.txt
