@@ -21,7 +21,7 @@ DESIGN_KEY := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")
 COMMON     := flow/lib/platform.tcl flow/lib/open.tcl flow/lib/report.tcl flow/$(BLOCK)/setup.tcl \
               constraints/func.sdc
 
-.PHONY: test synth floorplan scan grid global stitch resize detail place repair cts groute route final gds \
+.PHONY: test synth floorplan scan grid global stitch resize detail place repair cts groute rrepair route eco final gds \
         check-floorplan early ci xcheck signoff \
         scan-shift loop-report clock-report clock-report-cts vt-report outline-report picture
 FORCE:
@@ -88,7 +88,8 @@ $(eval $(call layout_stage,7_cts,cts,$(RUN)/6_repaired.odb,flow/$(BLOCK)/clock.t
 $(eval $(call layout_stage,8_global_route,global_route,$(RUN)/7_cts.odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call layout_stage,8_2_route_repaired,route_repair,$(RUN)/8_global_route.odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call layout_stage,9_detail_route,detail_route,$(RUN)/8_2_route_repaired.odb,flow/$(BLOCK)/route.tcl))
-$(eval $(call layout_stage,10_final,final,$(RUN)/9_detail_route.odb,))
+$(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl))
+$(eval $(call layout_stage,10_final,final,$(RUN)/9_2_eco.odb,))
 
 $(RUN)/final.gds: $(RUN)/10_final.odb flow/lib/gds.py
 	$(call run_log,$(KLAYOUT_PYTHON) flow/lib/gds.py $(RUN)/final.def $@ $(DESIGN),11_gds)
@@ -106,6 +107,7 @@ cts:       $(RUN)/7_cts.odb
 groute:    $(RUN)/8_global_route.odb
 rrepair:   $(RUN)/8_2_route_repaired.odb
 route:     $(RUN)/9_detail_route.odb
+eco:       $(RUN)/9_2_eco.odb
 final:     $(RUN)/10_final.odb
 gds:       $(RUN)/final.gds
 

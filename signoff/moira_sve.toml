@@ -144,6 +144,14 @@ what   = "constant_output"
 names  = ["res_tdata[55]"]
 reason = "bit 7 of embedding byte 6 is always 0 after ReLU and the clip, and bit 55 of the decision beat is reserved as 0"
 
+# Synthesis keeps the requantizer's eight queue entries of 28 bits as two
+# words of 112 bits (slot_entry[0] and [1] of the netlist), so the RTL's
+# entry names meet other bits there. Seen in the rtl check on R04's views:
+# 28 entry bits differed by name and 28 had no partner.
+[[retimed]]
+registers = ["u_requantizer.slot_entry*"]
+reason    = "Yosys's memory passes pack the eight 28-bit queue entries into two 112-bit words, which renames every entry bit"
+
 # ----------------------------------------------------------------------------
 # Outline at RTL freeze
 # ----------------------------------------------------------------------------

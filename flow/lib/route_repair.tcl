@@ -17,30 +17,40 @@ source flow/$block_name/route.tcl
 # The placement estimate missed the routed wires by about 60 ps of setup
 # and hold, so repair runs again on the guides before detailed routing.
 # Incremental global routing stopped in hold repair with GRT-0183 (heap
-# underflow), so the repaired placement is routed again in full.
-estimate_parasitics -global_routing
-repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement -verbose
+# underflow), so the repaired placement is routed again in full. On R05 the
+# new routes cost 43 ps of the setup that the repair had won, so a second
+# round repairs on the new guides and routes again.
+proc route_again {round} {
+    global run_dir
+    utl::teeStringBegin
+    global_route -allow_congestion -congestion_iterations 10 -verbose \
+        -congestion_report_file $run_dir/reports/8_2_congestion_$round.rpt
+    set messages [utl::teeStringEnd]
 
-utl::teeStringBegin
-global_route -allow_congestion -congestion_iterations 10 -verbose \
-    -congestion_report_file $run_dir/reports/8_2_congestion.rpt
-set messages [utl::teeStringEnd]
-
-set overflow ""
-foreach line [split $messages "\n"] {
-    if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
-        set overflow $total
+    set overflow ""
+    foreach line [split $messages "\n"] {
+        if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    if {$overflow eq ""} {
+        utl::error FLW 807 "the global router printed no congestion table"
+    }
+    if {$overflow > 0} {
+        utl::error FLW 808 "global route leaves $overflow overflowing edges, see $run_dir/reports/8_2_congestion_$round.rpt"
     }
 }
-if {$overflow eq ""} {
-    utl::error FLW 807 "the global router printed no congestion table"
-}
-if {$overflow > 0} {
-    utl::error FLW 808 "global route leaves $overflow overflowing edges, see $run_dir/reports/8_2_congestion.rpt"
+
+foreach round {1 2} {
+    estimate_parasitics -global_routing
+    utl::info FLW 809 [format "round %d on the guides: setup %.1f ps at SS, hold %.1f ps at FF" $round \
+        [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
+    repair_design
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    check_placement -verbose
+    route_again $round
 }
 
 # ----------------------------------------------------------------------------

@@ -74,10 +74,13 @@ place_macro -macro_name [$abuf1 getName] -location [list $abuf1_x $row_y] -orien
 # East column: pooling above enrolment, pins west
 # ----------------------------------------------------------------------------
 
+# One halo separates the two: stacked edge to edge, the lowest read-data
+# pin of the pooling memory lay within an M4 spacing of the enrolment
+# memory's top edge, and routing R04 left a spacing fault there.
 set pool_x   [expr {$core_x1 - $pool_w}]
 set pool_y   [on_track [expr {$core_y1 - $pool_h}]]
 set enroll_x [expr {$core_x1 - $enroll_w}]
-set enroll_y [on_track [expr {$pool_y - $enroll_h}]]
+set enroll_y [on_track [expr {$pool_y - $macro_halo - $enroll_h}]]
 
 place_macro -macro_name [$pool getName]   -location [list $pool_x $pool_y]     -orientation R0
 place_macro -macro_name [$enroll getName] -location [list $enroll_x $enroll_y] -orientation R0

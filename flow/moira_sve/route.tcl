@@ -3,9 +3,12 @@
 # moira_sve routing layers and global-route capacity
 # ============================================================================
 
-# Clock nets take the signal layers. The range applies to every clock net,
-# and the trunk's few nets would need a range of their own to stay on the
-# layers of their rule.
+# The clock's upper nets, the trunk, the tap nets and the tree's inner
+# levels, take the clock layers M6 and M7; the global router keeps a clock
+# net that drives register or macro clock pins (a leaf net) on the signal
+# layers. Routed on M2 to M7 with the signal nets, the trunk took M4 and M5
+# and R04's routed insertion reached 483 ps; with M6 and M7 the same tree
+# read 344 ps at global route.
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
     utl::error FLW 801 "the database holds no clock_trunk rule"
@@ -13,7 +16,7 @@ if {$trunk_rule eq "NULL"} {
 
 set_routing_layers \
     -signal [lindex $signal_layers 0]-[lindex $signal_layers end] \
-    -clock  [lindex $signal_layers 0]-[lindex $signal_layers end]
+    -clock  [lindex $clock_layers 0]-[lindex $clock_layers end]
 
 # ----------------------------------------------------------------------------
 # Capacity kept free for the detailed router

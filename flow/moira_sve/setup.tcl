@@ -52,7 +52,7 @@ set min_result_gap   15.0
 set tap_cell         TAPCELL_ASAP7_75t_L
 
 set signal_layers    {M2 M7}
-set clock_layers     {M4 M7}
+set clock_layers     {M6 M7}
 set pin_layers       {M4 M5}
 set scan_chains      8
 set cfg_scan_chains  1
@@ -66,3 +66,6 @@ set place_density 0.60
 set place_max_phi 1.02
 set setup_margin  0
 set hold_margin   5
+
+# Hold margin of the ECO on the routed, extracted database
+set eco_hold_margin 5

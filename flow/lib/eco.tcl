@@ -1,0 +1,118 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database: repair on extracted parasitics, then
+# incremental global and detailed routing of the nets that changed
+# ============================================================================
+
+source flow/lib/open.tcl
+source flow/lib/report.tcl
+set ::clock_tree_built 1
+open_stage 9_detail_route
+
+set_thread_count $::env(THREADS)
+source flow/$block_name/route.tcl
+
+set block [ord::get_db_block]
+
+# Extraction fills the database's RC network only; the timer sees the
+# parasitics once they are written and read back, for each corner
+proc read_extracted {name} {
+    global run_dir kit_dir
+    extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+    write_spef $run_dir/$name.spef
+    read_spef -corner ss $run_dir/$name.spef
+    read_spef -corner ff $run_dir/$name.spef
+}
+
+# An instance's master and place, and a net's pin count, before the repair
+proc snapshot {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state inst:[$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    foreach net [[ord::get_db_block] getNets] {
+        dict set state net:[$net getName] [list [llength [$net getITerms]] [llength [$net getBTerms]]]
+    }
+    return $state
+}
+
+read_extracted 9_2_eco_routed
+report_stage 9_2_eco_routed
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end \
+    -digits 1 > $run_dir/reports/9_2_eco_routed_hold.txt
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end \
+    -digits 1 > $run_dir/reports/9_2_eco_routed_setup.txt
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold first, with setup kept, then setup. New and changed nets are timed
+# with estimates until the next extraction.
+set before [snapshot]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement
+check_placement -verbose
+
+# A net whose pins changed, or which reaches an instance that was added,
+# resized or moved, loses its wires and is routed again
+set after   [snapshot]
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set key net:[$net getName]
+    if {[$net getSigType] in {SIGNAL CLOCK} && (![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key])} {
+        dict set touched [$net getName] $net
+    }
+}
+set rerouted 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+    }
+}
+global_route -end_incremental
+utl::info FLW 951 "ECO: [dict size $touched] nets changed, $rerouted routed nets unrouted"
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $run_dir/reports/9_2_eco_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+
+set markers [detailed_route_num_drvs]
+if {$markers > 0} {
+    write_db $run_dir/9_2_eco_markers.odb
+    utl::error FLW 952 "$markers routing markers remain after the ECO, see $run_dir/reports/9_2_eco_drc.rpt"
+}
+set antenna_nets [check_antennas -report_file $run_dir/reports/9_2_eco_antenna.rpt]
+if {$antenna_nets > 0} {
+    utl::error FLW 953 "$antenna_nets nets break the antenna rules after the ECO, see $run_dir/reports/9_2_eco_antenna.rpt"
+}
+
+# Extraction drops the router's patches, so the database is written first
+save_stage 9_2_eco
+read_extracted 9_2_eco
+report_stage 9_2_eco
+report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
+    -fields {fanout cap slew} -digits 1 > $run_dir/reports/9_2_eco_setup_paths.txt
+report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end \
+    -digits 1 > $run_dir/reports/9_2_eco_hold.txt
