@@ -810,7 +810,7 @@ pooling macro and at the east end of the array, about 390 um of Manhattan
 distance from the clock pins at the first estimate. With RVT cells and
 default clock wiring this would cost about 390 ps. The clock therefore
 runs from the corner in a trunk of large LVT buffers, placed on M6 and M7
-with a double-width non-default rule, to taps over the array, from which
+with a non-default rule, to taps over the array, from which
 the tree builder drives the registers. The trunk and the LVT cells bring
 the estimate to about 305 ps. Each segment of the tree has an insertion
 budget that is checked after the tree is built.
@@ -843,10 +843,18 @@ buffers
 =================  ===============  ==========================================
 
 The trunk nets and the tap nets, which run from the hub to the tree roots
-in the regions, take a non-default rule on M6 and M7 of twice the minimum
-width and 72 nm of spacing, the kit's rule beside a wire of that width.
-The tree builder balances the sixteen region trees against each other,
-the gated registers included.
+in the regions, take a non-default rule on M6 and M7 of the minimum width
+(32 nm) and twice the minimum spacing (64 nm). The plan asked for twice the
+minimum width, but the kit's width table on M6 and M7 allows 32 nm, then
+160 nm and wider, and its DRC deck flags a 64 nm wire (rules M6.W.3 and
+M7.W.3, seen on the layout of run R04). The tree builder balances the
+sixteen region trees against each other, the gated registers included.
+
+Clock nets route on M6 and M7, except the leaf nets that drive register,
+gate or SRAM clock pins, which the global router keeps on the signal
+layers (M2 to M7). Routed with the signal nets on M2 to M7, the trunk took
+M4 and M5 and the insertion delay at global route reached 483 ps (run R05);
+on M6 and M7 the same tree read 344 ps.
 
 Each clock gate drives its registers directly, without a tree of its own.
 A gate with more than 32 registers, or with registers spread over more

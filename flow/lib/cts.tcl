@@ -286,6 +286,10 @@ if {$tree_worst > $tree_budget_ps} {
 # Repair on the built tree
 # ----------------------------------------------------------------------------
 
+# The gate copies share their enable and test-enable nets, which now reach
+# across their groups: on R04, which lacked this repair, 439 enable pins
+# broke the slew limit at sign-off (up to 614 ps against 320 ps)
+repair_design
 repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

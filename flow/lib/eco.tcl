@@ -47,12 +47,17 @@ report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_cou
 # Repair
 # ----------------------------------------------------------------------------
 
-# Hold first, with setup kept, then setup. New and changed nets are timed
-# with estimates until the next extraction.
+# Slew and capacitance first, then hold with setup kept, then setup by
+# sizing and threshold swaps alone. New and changed nets are timed with
+# wire-load estimates until the next extraction. Rebuffering for setup
+# follows the global routes, and on R04's routed database it stopped with
+# RSZ-0074 on a net whose guides reached one of its seven pins.
 set before [snapshot]
 global_route -start_incremental
+repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 0 -repair_tns 100 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
 detailed_placement
 check_placement -verbose
 

@@ -292,15 +292,17 @@ foreach {kind pins} [list tap $registers gate_tap $gate_pins] {
 # Trunk wiring rule
 # ----------------------------------------------------------------------------
 
-# Twice the minimum width and spacing on the trunk layers. The kit asks
-# 72 nm beside a wire of double width, more than twice the minimum, so the
-# spacing takes whichever is larger.
+# Twice the minimum spacing on the trunk layers, at the minimum width. The
+# kit's width table allows 32 nm, then 160 nm and wider on M6 and M7, and
+# its deck flags a wire of twice the minimum width (M6.W.3, M7.W.3, seen on
+# R04's layout), so the plan's double width is not drawn; the doubled
+# spacing keeps the coupling of the trunk low.
 set tech     [$db getTech]
 set widths   {}
 set spacings {}
 foreach name $trunk_layers {
     set layer   [$tech findLayer $name]
-    set width   [expr {2 * [$layer getWidth]}]
+    set width   [$layer getWidth]
     set spacing [expr {max(2 * [$layer getSpacing], [$layer getSpacing $width])}]
     lappend widths   $name [expr {double($width) / $dbu}]
     lappend spacings $name [expr {double($spacing) / $dbu}]
