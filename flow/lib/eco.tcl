@@ -13,6 +13,7 @@ set_thread_count $::env(THREADS)
 source flow/$block_name/route.tcl
 
 set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
 
 # Extraction fills the database's RC network only; the timer sees the
 # parasitics once they are written and read back, for each corner
@@ -36,7 +37,12 @@ proc snapshot {} {
     return $state
 }
 
-read_extracted 9_2_eco_routed
+# Extraction drops the router's patches from the wires, after which a
+# detailed route of this database found 2.5 million faults. The repair
+# therefore reads the parasitics that the routing stage extracted after
+# writing its database.
+read_spef -corner ss $run_dir/9_detail_route.spef
+read_spef -corner ff $run_dir/9_detail_route.spef
 report_stage 9_2_eco_routed
 report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end \
     -digits 1 > $run_dir/reports/9_2_eco_routed_hold.txt
@@ -58,18 +64,62 @@ repair_design
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
+# Cells whose master is unchanged are locked while the new and resized
+# ones are legalized, so that only those move
+set locked {}
+foreach inst [$block getInsts] {
+    set key inst:[$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
+        && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # A net whose pins changed, or which reaches an instance that was added,
-# resized or moved, loses its wires and is routed again
+# resized or moved, loses its wires and is routed again, and so do the
+# nets of the cells beside such an instance in its row: a new neighbour
+# changes their pin access, and on R06 the router stopped with DRT-1231
+# on the scan-enable pin of an untouched register.
 set after   [snapshot]
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
     set key inst:[$inst getName]
-    if {[dict exists $before $key] && [dict get $before $key] eq [dict get $after $key]} {
+    if {![dict exists $before $key] || [dict get $before $key] ne [dict get $after $key]} {
+        lappend changed $inst
+    }
+}
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
         continue
     }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reach [expr {round(0.5 * $dbu)}]
+set neighbours [dict create]
+foreach inst $changed {
+    set box [$inst getBBox]
+    foreach y [list [$box yMin]] {
+        if {![dict exists $rows $y]} {
+            continue
+        }
+        foreach entry [dict get $rows $y] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                dict set neighbours [$other getName] $other
+            }
+        }
+    }
+}
+set touched [dict create]
+foreach inst [concat $changed [dict values $neighbours]] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -92,16 +142,38 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-utl::info FLW 951 "ECO: [dict size $touched] nets changed, $rerouted routed nets unrouted"
+utl::info FLW 951 "ECO: [llength $changed] cells changed, [dict size $neighbours] beside them,\
+ [dict size $touched] nets changed, $rerouted routed nets unrouted"
 
 # ----------------------------------------------------------------------------
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route \
-    -output_drc $run_dir/reports/9_2_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+# A pin left without an access point (DRT-1231) has its net unrouted and
+# the route is run again, up to three times
+set attempt 0
+while 1 {
+    incr attempt
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $run_dir/reports/9_2_eco_drc.rpt \
+            -save_guide_updates \
+            -verbose 1
+    } message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+        error $message
+    }
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 954 "detailed route attempt $attempt: $inst_name/$pin_name had no access point, [$net getName] is unrouted"
+}
 
 set markers [detailed_route_num_drvs]
 if {$markers > 0} {
