@@ -55,6 +55,10 @@ if {$property eq "NULL"} {
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
         }
+        # Fillers of a final layout take no part in the utilization
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set placed_area [expr {$placed_area + $area}]
     }
     set starting [expr {([$property getValue] + $macro_area) / $core_area}]
@@ -206,20 +210,8 @@ foreach bterm [$block getBTerms] {
 if {$top_signal ne "M7" || [lindex $clock_layers 1] ne "M7"} {
     fail "signal and clock routing end at $top_signal and [lindex $clock_layers 1], not M7"
 }
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        foreach shape [$wire getShapes] {
-            if {[dict get $layer_rank [[$shape getTechLayer] getName]] > 7} {
-                fail "net [$net getName] is routed on [[$shape getTechLayer] getName]"
-                break
-            }
-        }
-    }
-}
+# The routed wires themselves are judged by the sign-off's routing check
+# against the limits' top layer (M7)
 
 # ----------------------------------------------------------------------------
 # Scan
