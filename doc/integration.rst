@@ -12,9 +12,9 @@ clock, power and time the macro without changing any of its budgets. The
 function, the port list and the register map are given in the
 specification and in the interface specification.
 
-The macro measures 276.048 by 172.530 um. In run R04 it held six SRAM
-macros and 86,996 placed cells after the clock tree, of which 0.2% are
-SLVT.
+The macro measures 276.048 by 172.530 um. In its final layout of run R06
+it holds six SRAM macros and 88,537 placed cells, of which 0.39% are SLVT
+(341 cells), 62.7% RVT and 36.9% LVT.
 
 2 Views
 =======
@@ -34,7 +34,9 @@ constraints/shift.sdc        Constraints of the ``shift`` mode
 ===========================  =================================================
 
 A LEF abstract and Liberty timing models of the macro are not written by
-the flow yet.
+the flow yet. In run R06 the ECO stage did not complete, so its final views
+were written from the routed database by the final stage in a run folder
+of their own (``build/r06_noeco``).
 
 The kit provides the SRAMs only as abstract views with a typical Liberty
 model. Their cells in the GDS are empty, and the timing and IR figures
@@ -78,15 +80,16 @@ Both clocks enter within 20 um of the south-west corner, where the chip's
 clock spine taps in. ``clk`` runs at 1.125 GHz and ``cfg_clk`` at 200 MHz,
 asynchronous to it. In scan shift both run at 100 MHz. The insertion delay
 of clk inside the macro is limited to 350 ps and its skew to 80 ps, to
-match the neighboring engines. The figures measured after the clock tree
-of run R04, with estimated wires, are given in the following table. The
-insertion delay of clk misses its limit at SS.
+match the neighboring engines. The figures measured on the final layout of
+run R06, with extracted parasitics and the late arrivals under the SDC's
+5% derate (``make clock-report``), are given in the following table. The
+insertion delay and the skew of clk miss their limits at SS.
 
 =========  ==============  ==========  ==============  ==========
 Clock      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
 =========  ==============  ==========  ==============  ==========
-clk        389.2 ps        68.1 ps     285.4 ps        66.7 ps
-cfg_clk    103.8 ps        5.0 ps      62.4 ps         4.9 ps
+clk        354.4 ps        87.8 ps     247.5 ps        71.9 ps
+cfg_clk    93.9 ps         6.5 ps      58.0 ps         6.7 ps
 =========  ==============  ==========  ==============  ==========
 
 5 Port timing
@@ -165,23 +168,20 @@ The supply pins VDD and VSS are on M9. The macro is signed off for a
 static IR drop of at most 2% on each rail at SS, measured from its M9
 pins. That limit is this level's share of the chip's budget. Drops in the
 levels above add to the macro's own, and the chip's grid from the bumps
-to the macro's pins must stay within the share that remains. The power
-on the workload and the drop on each rail have not been measured yet.
-When they are, they will rest on the abstract SRAM views, with 8 mW for
-each 256x256 macro, 4 mW for the 256x128 and 2 mW for the 256x64, and
-will therefore be estimates.
+to the macro's pins must stay within the share that remains. On the
+final layout of run R06 the sign-off measured 82.37 mW on the workload at
+SS and a static drop of 1.72% (10.9 mV) on VDD and 1.71% (10.8 mV) on VSS,
+fed at the M9 pins. Both rest on the abstract SRAM views, with 8 mW for
+each 256x256 macro, 4 mW for the 256x128 and 2 mW for the 256x64 (57.0 mW
+in all), and are therefore estimates.
 
 10 Figures to come
 ==================
 
-The figures in the following table are not yet measured on a routed
-layout.
+The figure in the following table is not yet given for the macro.
 
 ============================================  ===========================
 Figure                                        Section
 ============================================  ===========================
-Placed cells and Vt mix of the final layout   1
 LEF abstract and Liberty views                2
-Insertion delay and skew on routed wires      4
-Power and IR drop per rail                    9
 ============================================  ===========================

@@ -19,4 +19,8 @@ R02    a513217  Repair          0.8       0.0        5.3       -         -      
 R03    a513217  Global route    -58.5     -17,991.0  -128.3    0         -      12,365.0   r03_first_route.rst
 R04    a513217  Final views     -53.2     -          -43.1     0         1      12,441.9   r04_routed.rst
 R05    a513217  Route repair    -43.0     -3,987.9   -11.0     0         -      12,730.4   r05_route_repair.rst
+R06    a513217  Final views     -60.7     -60.7      -11.0     0         0 (1)  12,552.3   r06_full_pass.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
+
+(1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
+R06's GDS (see its record).
