@@ -89,7 +89,12 @@ $(eval $(call layout_stage,8_global_route,global_route,$(RUN)/7_cts.odb,flow/$(B
 $(eval $(call layout_stage,8_2_route_repaired,route_repair,$(RUN)/8_global_route.odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call layout_stage,9_detail_route,detail_route,$(RUN)/8_2_route_repaired.odb,flow/$(BLOCK)/route.tcl))
 $(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl))
-$(eval $(call layout_stage,10_final,final,$(RUN)/9_2_eco.odb,))
+
+# ECO=0 takes the final views from the routed database without the ECO
+# stage, as in run R06, whose ECO route did not complete
+ECO ?= 1
+export FINAL_INPUT := $(if $(filter 0,$(ECO)),9_detail_route,9_2_eco)
+$(eval $(call layout_stage,10_final,final,$(RUN)/$(FINAL_INPUT).odb,))
 
 $(RUN)/final.gds: $(RUN)/10_final.odb flow/lib/gds.py
 	$(call run_log,$(KLAYOUT_PYTHON) flow/lib/gds.py $(RUN)/final.def $@ $(DESIGN),11_gds)

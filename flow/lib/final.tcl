@@ -6,7 +6,8 @@
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
-open_stage 9_2_eco
+# The ECO's database, or with ECO=0 the routed one
+open_stage [expr {[info exists ::env(FINAL_INPUT)] ? $::env(FINAL_INPUT) : "9_2_eco"}]
 
 # Filler only: decap cells inserted after routing can break spacing to
 # wires. With the LVT fillers alone the placer found none for the RVT
