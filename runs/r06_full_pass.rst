@@ -104,8 +104,8 @@ Final views
 
 The final stage (fill, views, extraction; ``flow/lib/final.tcl`` of
 4908cfd) ran on a copy of the routed database, in ``build/r06_noeco``, in
-place of the ECO's output, and the GDS was streamed from its DEF. Commit
-after this record, ``make gds ECO=0`` takes the same path by make. The final figures are those of the routed
+place of the ECO's output, and the GDS was streamed from its DEF. Since
+commit e4b879b, ``make gds ECO=0`` takes the same path by make. The final figures are those of the routed
 database above; the cells are 88,537 (area 12,552.3 um2, 57.3% of the core
 with taps and macros, fillers left out), 341 of them SLVT (0.39%).
 
