@@ -98,6 +98,10 @@ session. What ran:
   route stopped once more with DRT-1231 in its third pass (``scale1[23]``,
   pin SI), unrouted that net and started again; that attempt was stopped
   for time, so that the sign-off could run.
+* Fourth run, after the sign-off, same commit: the route repeated the
+  third one exactly (10,736 and 755 faults in its first two passes, then
+  DRT-1231 at the same pin), and its second attempt was stopped at the
+  end of the session.
 
 Final views
 ===========
