@@ -77,3 +77,11 @@ output_ns = [0.0, 2.0]
 figure = "live_calls"
 value  = "1125000000 / (100 * bench_cycles_per_frame)"
 min    = 570
+
+# Outline at RTL freeze: 1.6:1 core at 53% starting utilization of the
+# frozen netlist (cells 10,663.3 um2 plus macros 13,278.7 um2), core
+# 269.136 x 168.210 um, die 276.048 x 172.530 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 47627
