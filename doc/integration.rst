@@ -12,9 +12,17 @@ clock, power and time the macro without changing any of its budgets. The
 function, the port list and the register map are given in the
 specification and in the interface specification.
 
-The macro measures 276.048 by 172.530 um. In its final layout of run R06
-it holds six SRAM macros and 88,537 placed cells, of which 0.39% are SLVT
-(341 cells), 62.7% RVT and 36.9% LVT.
+Every figure below was measured on the final layout of run R06, whose
+views were written from the routed database without the ECO stage
+(``build/r06_noeco``), with parasitics extracted by the kit's rules.
+Figures that rest on the kit's abstract or typical-only SRAM views are
+marked as estimates. R06 is not signed off. Its sign-off failed on one
+setup path inside the macro (-60.7 ps at SS), on hold at FF (-11.0 ps,
+132 endpoints) and TT (-1.3 ps), on 24 slews at SS, on 16 clock edges of
+75 ps at TT against 60 ps and on one DRC fault in a clock gate. The
+project's clock report finds the clk insertion delay and skew of section
+4 over their limits at SS. Every port path meets its budget at SS, TT and
+FF in the ``func`` mode (section 5).
 
 2 Views
 =======
@@ -39,81 +47,168 @@ were written from the routed database by the final stage in a run folder
 of their own (``build/r06_noeco``).
 
 The kit provides the SRAMs only as abstract views with a typical Liberty
-model. Their cells in the GDS are empty, and the timing and IR figures
-that rest on them are estimates.
+model. Their cells in the GDS are empty.
 
 3 Placement and pins
 ====================
 
-The macro is placed unrotated. It contains SRAM macros and standard cells
-of a FinFET kit, whose transistor gates all run in one direction, so only
-R0, MX, MY and R180 are legal. The pin edges below hold for R0.
+The outline of run R06, fixed at RTL freeze, is a rectangle of 276.048 by
+172.530 um (47,626.6 um2), with its origin at the lower left corner. It
+holds a core of 269.136 by 168.210 um and a margin of 3.456 um on the east
+and west sides and 2.16 um on the north and south sides. The margin holds
+the pins and no cells, so top-level cells may abut the outline.
 
-The pins are grouped by interface in the following table. Pins on the
-north and south edges are on M5, and pins on the east and west edges on
-M4.
+The macro is placed unrotated or mirrored. It contains SRAM macros and
+standard cells of a FinFET kit, whose transistor gates all run in one
+direction, so only R0, MX, MY and R180 are legal. The edges and positions
+in these notes hold for R0.
 
-=================  ============================================  =======  =====================================
-Interface          Ports                                         Edge     Span
-=================  ============================================  =======  =====================================
-Features in        feat_tdata, feat_tuser, feat_tlast,           north    over the activation buffers, in the
-                   feat_tvalid, feat_tready                               east half of the macro row
-Weight tiles in    wgt_tdata, wgt_tlast, wgt_tvalid, wgt_tready  north    over the weight buffers, in the west
-                                                                          half of the macro row
-Results out        res_tdata, res_tlast, res_tvalid, res_tready  east     below the enrollment memory
-Register port      reg_req, reg_we, reg_addr, reg_wdata,         west     the lowest 30 um
+Signal routing inside the macro uses M1 to M7 over the whole outline, and
+M8 and M9 carry its supply straps. The top level therefore routes no
+signal across the macro and reaches it only at its pins. Inside, the four
+256x256 SRAMs stand in a row along the north edge and the two smaller
+SRAMs in a column at the east edge (specification, section 8.2).
+
+The signal pins are grouped by interface in the following table, as
+placed in run R06. The span gives the centres of the first and the last
+pin along the edge, in um from the lower left corner of the outline.
+
+=================  ==========================================  =====  ====  ===========================
+Interface          Ports                                       Edge   Pins  Span (um)
+=================  ==========================================  =====  ====  ===========================
+Features in        feat_tdata, feat_tuser, feat_tlast,         north  72    x = 131.148 to 137.964
+                   feat_tvalid, feat_tready
+Weight tiles in    wgt_tdata, wgt_tlast, wgt_tvalid,           north  67    x = 83.532 to 89.868
+                   wgt_tready
+Results out        res_tdata, res_tlast, res_tvalid,           east   67    y = 27.948 to 34.284
+                   res_tready
+Register port      reg_req, reg_we, reg_addr, reg_wdata,       west   79    y = 24.588 to 32.076
                    reg_ack, reg_rdata
-Clocks and resets  clk, cfg_clk, rst_n, cfg_rst_n                south    x = 5 to 11 um, 2 um apart
-Test               scan_en, test_mode, scan_in, scan_out         south    east of the clock pins
-=================  ============================================  =======  =====================================
+Clocks and resets  clk, cfg_clk, rst_n, cfg_rst_n              south  4     x = 5.004 to 11.052
+Test               scan_en, test_mode, scan_in, scan_out       south  18    x = 14.124 to 48.396
+=================  ==========================================  =====  ====  ===========================
 
-The exact pin positions are set by ``flow/moira_sve/pins.tcl`` and can be
-read from the final DEF.
-
-Signal routing inside the macro uses M1 to M7, and M8 and M9 carry its
-supply straps.
+Pins on the north and south edges are on M5, and pins on the east and
+west edges on M4. The clock and reset pins lie 2.016 um apart in the
+order clk, cfg_clk, rst_n, cfg_rst_n. The exact positions are set by
+``flow/moira_sve/pins.tcl`` and can be read from the final DEF. The
+supply pins are given in section 9.
 
 4 Clocks
 ========
 
-Both clocks enter within 20 um of the south-west corner, where the chip's
-clock spine taps in. ``clk`` runs at 1.125 GHz and ``cfg_clk`` at 200 MHz,
-asynchronous to it. In scan shift both run at 100 MHz. The insertion delay
-of clk inside the macro is limited to 350 ps and its skew to 80 ps, to
-match the neighboring engines. The figures measured on the final layout of
-run R06, with extracted parasitics and the late arrivals under the SDC's
-5% derate (``make clock-report``), are given in the following table. The
-insertion delay and the skew of clk miss their limits at SS.
+Both clocks enter on the south edge within 20 um of the south-west
+corner, where the chip's clock spine taps in. ``clk`` runs at 1.125 GHz
+(889 ps) and ``cfg_clk`` at 200 MHz (5 ns), asynchronous to it. In scan
+shift both run at 100 MHz. Inside the macro, clk runs from a root buffer
+at its pin through a trunk of LVT buffers on M6 and M7 to taps over the
+array, below which the tree builder drives the registers and the SRAM
+clock pins (specification, section 9). All clock buffers and gates are
+LVT.
 
-=========  ==============  ==========  ==============  ==========
-Clock      Insertion, SS   Skew, SS    Insertion, FF   Skew, FF
-=========  ==============  ==========  ==============  ==========
-clk        354.4 ps        87.8 ps     247.5 ps        71.9 ps
-cfg_clk    93.9 ps         6.5 ps      58.0 ps         6.7 ps
-=========  ==============  ==========  ==============  ==========
+The insertion delay of each clock from its pin to the registers in run
+R06 is given in the following table. Min, mean, max and skew are taken
+midway between the early and the late arrival of each register, which is
+how the port budgets of section 5 count (``scripts/port_clock_report.tcl``).
+The last two columns are the late arrivals under the SDC's 5% derate, with
+the SRAM clock pins included, on which the limits of 350 ps of insertion
+delay and 80 ps of skew are judged (``make clock-report``).
+
+=======  ======  ========  =========  ========  =========  =============  ==============
+Clock    Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Late max (ps)  Late skew (ps)
+=======  ======  ========  =========  ========  =========  =============  ==============
+clk      SS      245.5     284.6      322.5     77.0       354.4          87.8
+clk      TT      191.8     223.7      259.2     67.4       285.1          76.8
+clk      FF      161.9     189.6      224.7     62.8       247.5          71.9
+cfg_clk  SS      81.0      83.7       86.7      5.7        93.9           6.5
+cfg_clk  TT      59.3      62.2       65.1      5.8        70.4           6.5
+cfg_clk  FF      47.7      50.7       53.7      6.0        58.0           6.7
+=======  ======  ========  =========  ========  =========  =============  ==============
+
+At SS the late insertion delay (354.4 ps) and skew (87.8 ps) of clk
+exceed their limits in R06. To match the neighbouring engines, the top
+level takes the mean arrival as the macro's insertion delay: a clk edge
+at the pin reaches the average register 284.6 ps later at SS and 189.6 ps
+later at FF. The six SRAM clock pins load the tree with the input
+capacitance of the typical SRAM view.
 
 5 Port timing
 =============
 
-The budgets in the following table are the time taken outside the macro,
-for inputs and outputs alike.
+5.1 Budgets
+-----------
 
-==============  ========  =======
-Interface       Clock     Budget
-==============  ========  =======
-Features in     clk       356 ps
-Weight tiles    clk       489 ps
-Results out     clk       445 ps
-Register port   cfg_clk   2.0 ns
-==============  ========  =======
+The budgets in the following table are the time that the top level may
+take outside the macro, for inputs and outputs alike. The rest of the
+period is left to the macro.
+
+==============  ========  =======  ========  ==================
+Interface       Ports     Clock    Budget    Left to the macro
+==============  ========  =======  ========  ==================
+Features in     feat_*    clk      356 ps    533 ps
+Weight tiles    wgt_*     clk      489 ps    400 ps
+Results out     res_*     clk      445 ps    444 ps
+Register port   reg_*     cfg_clk  2.0 ns    3.0 ns
+==============  ========  =======  ========  ==================
 
 Each budget counts from the mean arrival of its clock at the macro's
-registers, not from the clock pin. The macro's insertion delay is
-therefore outside the budget, and the top level must clock the partner
-registers of these ports at about the same time as the macro's own
-registers, which is the arrival at the clock pin plus the insertion delay
-of section 4. Every stream input and output is registered at the port,
-and the port registers are held near the mean arrival.
+registers, as the SDC sets it with the register nearest that mean as the
+reference pin, not from the clock pin. An input must therefore be stable
+at its pin no later than the budget after the clock edge at the macro's
+clock pin plus the mean arrival of section 4. An output is valid at its
+pin by the period less the budget after the same reference. The minimum
+delays are 0 in both directions. The top level must clock the partner
+registers of these ports at the mean arrival, so that the macro's
+insertion delay stays outside the budgets.
+
+5.2 Port registers
+------------------
+
+Every stream input and output and every register port signal is
+registered at the port, except ``res_tdata[55]``, which is tied to 0
+(interface specification, section 5). The clock arrival at the port
+registers of each interface in run R06 at SS is given in the following
+table, taken midway between early and late as in section 4. The last
+column is the largest distance of a port register from its clock's mean
+arrival over all registers (284.6 ps for clk and 83.7 ps for cfg_clk).
+
+==============  =========  =========  ================  =========  ================
+Interface       Registers  Mean (ps)  Min to max (ps)   Skew (ps)  From mean (ps)
+==============  =========  =========  ================  =========  ================
+Features in     72         296.8      284.2 to 305.3    21.1       20.7
+Weight tiles    133        284.5      281.1 to 302.3    21.2       17.7
+Results out     66         293.3      288.9 to 296.7    7.8        12.1
+Register port   79         83.7       81.0 to 85.3      4.4        2.7
+==============  =========  =========  ================  =========  ================
+
+At FF the port registers lie within 11.4 ps of the clk mean (189.6 ps)
+and 3.0 ps of the cfg_clk mean (50.7 ps), and at TT within 14.5 ps and
+2.9 ps. The two clock gates of the result skid buffer, whose enable
+comes from ``res_tready``, are left out of the table. The sign-off's
+clocks check counts the flops at the ends of the scan chains as port
+registers as well. It found every port register within 23.7 ps of the
+clk mean at SS, against its bound of 44.5 ps (5% of the period), the
+farthest being the first flop of scan chain 4.
+
+5.3 Port slack
+--------------
+
+The worst slack of the port paths at these budgets in run R06 is given in
+the following table, setup at SS and hold at FF. The only output of the
+feature and weight streams is their ready signal, and the only input of
+the result stream is ``res_tready``.
+
+==============  =============  ==============  ============  =============
+Interface       Setup in (ps)  Setup out (ps)  Hold in (ps)  Hold out (ps)
+==============  =============  ==============  ============  =============
+Features in     218.5          278.9           5.5           94.9
+Weight tiles    39.1           130.0           16.8          96.8
+Results out     29.8           207.1           22.4          58.8
+Register port   2,679.1        2,589.0         10.5          52.1
+==============  =============  ==============  ============  =============
+
+5.4 Drivers and loads
+---------------------
 
 The macro's constraints assume that each input, clocks and resets
 included, is driven by a BUFx4_ASAP7_75t_R and that each output drives
@@ -139,7 +234,7 @@ utterance and expects L1 tile 0 on the weight stream.
 
 ``cfg_rst_n`` clears only the register port. The core keeps computing and
 keeps its registers. A register access that meets either reset behaves as
-the interface specification, section 7 states.
+the interface specification, section 8 states.
 
 7 Weight source
 ===============
@@ -148,9 +243,10 @@ The weight source repeats one sequence of tiles for every block of 24
 frames: the L1 tiles, then L2, L3, L4 and L5, then the P tiles, without a
 gap. It needs to know neither the utterance length nor the block count,
 and after a reset it begins again with L1 tile 0. The macro drops the P
-tiles after each block that does not end its utterance. Each tile begins with a header, and a tile that does not match
-the expected one is dropped and flagged in the error register. The weight
-store is across the die, which is why its budget is the largest.
+tiles after each block that does not end its utterance. Each tile begins
+with a header, and a tile that does not match the expected one is dropped
+and flagged in the error register. The weight store is across the die,
+which is why its budget is the largest.
 
 8 Test
 ======
@@ -164,24 +260,110 @@ and chain 7 is on cfg_clk. In shift mode both clocks run at 100 MHz,
 9 Power
 =======
 
-The supply pins VDD and VSS are on M9. The macro is signed off for a
-static IR drop of at most 2% on each rail at SS, measured from its M9
-pins. That limit is this level's share of the chip's budget. Drops in the
-levels above add to the macro's own, and the chip's grid from the bumps
-to the macro's pins must stay within the share that remains. On the
-final layout of run R06 the sign-off measured 82.37 mW on the workload at
-SS and a static drop of 1.72% (10.9 mV) on VDD and 1.71% (10.8 mV) on VSS,
-fed at the M9 pins. Both rest on the abstract SRAM views, with 8 mW for
-each 256x256 macro, 4 mW for the 256x128 and 2 mW for the 256x64 (57.0 mW
-in all), and are therefore estimates.
+9.1 Pins and grid
+------------------
 
-10 Figures to come
+The supply pins VDD and VSS are 14 straps each on M9, 1.6 um wide,
+running north to south over the full height of the core at a pitch of
+20 um.
+In R0 the VSS straps are centred at x = 7.456 + 20k um and the VDD straps
+at x = 11.056 + 20k um, for k = 0 to 13. The top level feeds the macro
+through these straps, so its own M9 straps over the macro must land on
+them.
+
+The layers of the macro's grid are listed in the following table. The
+rows marked as over the SRAMs belong to the SRAMs' own grid, which
+crosses their M4 supply stripes.
+
+=====  ===============================  ==========  ==========  ===========
+Layer  Use                              Width (um)  Pitch (um)  Direction
+=====  ===============================  ==========  ==========  ===========
+M1     Cell rails                       0.018       0.54        east-west
+M2     Rails doubled over M1            0.018       0.54        east-west
+M5     Core straps                      0.120       5.4         north-south
+M5     Straps over the SRAMs            0.120       2.7         north-south
+M6     Straps                           0.288       5.4         east-west
+M7     Core straps to M8                0.544       20          north-south
+M7     Straps over the SRAMs to M8      0.544       8           north-south
+M8     Straps                           1.6         20          east-west
+M9     Straps and supply pins           1.6         20          north-south
+=====  ===============================  ==========  ==========  ===========
+
+9.2 Power and IR drop
+----------------------
+
+The sign-off of run R06 measured the power and the static IR drop in the
+following table at SS, on the testbench's workload of two back-to-back
+utterances of 48 frames. The activity comes from a simulation without
+cell delays, so glitch power is left out. The SRAMs count with the power
+that the specification states for them, 8 mW for each 256x256 macro,
+4 mW for the 256x128 and 2 mW for the 256x64, because their abstract views
+carry none. Power and IR drop are therefore estimates.
+
+========================================  ======================
+Figure                                    Value (R06, SS)
+========================================  ======================
+Power on the workload                     82.37 mW (estimate)
+SRAMs, at their stated power              57.01 mW (estimate)
+Clock network                             7.63 mW
+Registers                                 8.28 mW
+Other logic                               9.46 mW
+Static IR drop on VDD                     1.72%, 10.9 mV (estimate)
+Static IR drop on VSS                     1.71%, 10.8 mV (estimate)
+========================================  ======================
+
+The drops are measured from the M9 pins with ideal supplies there. The
+limit of 2% on each rail is this level's share of the chip's budget.
+Drops in the levels above add to the macro's own, so the chip's grid from
+the bumps to the macro's pins must stay within the share that remains.
+
+10 Threshold-voltage mix
+========================
+
+The cells of the final layout of run R06 are counted by threshold flavour
+in the following table (``make vt-report``). Taps, fillers and the SRAMs
+are left out. The specification allows at most 25% SLVT cells and any
+share of LVT.
+
+=======  ======  =======
+Flavour  Cells   Share
+=======  ======  =======
+LVT      32,695  36.9%
+RVT      55,501  62.7%
+SLVT     341     0.39%
+All      88,537  100%
+=======  ======  =======
+
+11 Accumulator loops
+====================
+
+The 41 single-cycle loops of the design, the 40 lane accumulators and the
+pooling accumulator (specification, section 4.3), are reported by ``make
+loop-report`` at SS in the ``func`` mode. On the final layout of run R06
+each loop's worst path is a setup check of clk captured one period after
+its launch, every loop register has a timed path back into its own D pin,
+and none of the 8 exceptions of the constraints reaches a loop. The loop
+paths touch no SRAM. The figures are given in the following table.
+
+=========================================  ========================================
+Figure                                     Value (R06)
+=========================================  ========================================
+Loops met in one cycle                     41 of 41
+Worst loop slack                           72.2 ps, pooling accumulator
+Worst lane slack                           121.0 ps, channel 1, frame 1
+Lane farthest from the clk pin             channel 4, frame 1, at 247.7 um
+Insertion delay at its 50 flops            312.1 to 316.5 ps, late arrivals with
+                                           the SDC's 5% derate
+=========================================  ========================================
+
+12 Figures to come
 ==================
 
-The figure in the following table is not yet given for the macro.
+The items in the following table are not yet given for the macro.
 
 ============================================  ===========================
-Figure                                        Section
+Item                                          Section
 ============================================  ===========================
 LEF abstract and Liberty views                2
+Figures of a signed-off run, replacing R06's  1, 4, 5, 9, 10, 11
 ============================================  ===========================

@@ -235,7 +235,10 @@ so a short last block costs only the groups that it fills.
 
 The architecture has 41 loops that must close in one cycle at 889 ps: the
 40 lane accumulators and the pooling accumulator, which takes one value
-and its square per cycle. All other paths are pipelined. The path of one
+and its square per cycle. The Moira-SVE requirements count 33 loops
+(item 5) for the planned 32 lanes. FRAMES = 5 (section 6.3) gives 40
+lanes, within the range of 24 to 40 lanes that item 1 accepts, and so 41
+loops. All other paths are pipelined. The path of one
 tap is listed in the following table, in cycles counted from the tap's
 issue registers in the sequencer (I0).
 
