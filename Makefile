@@ -84,11 +84,11 @@ $(eval $(call layout_stage,5_1_stitched,scan_stitch,$(RUN)/5_1_global.odb,))
 $(eval $(call layout_stage,5_2_resized,resize,$(RUN)/5_1_stitched.odb,))
 $(eval $(call layout_stage,5_3_placed,detail_place,$(RUN)/5_2_resized.odb,))
 $(eval $(call layout_stage,6_repaired,repair_timing,$(RUN)/5_3_placed.odb,))
-$(eval $(call layout_stage,7_cts,cts,$(RUN)/6_repaired.odb,flow/$(BLOCK)/clock.tcl constraints/shift.sdc))
-$(eval $(call layout_stage,8_global_route,global_route,$(RUN)/7_cts.odb,flow/$(BLOCK)/route.tcl))
-$(eval $(call layout_stage,8_2_route_repaired,route_repair,$(RUN)/8_global_route.odb,flow/$(BLOCK)/route.tcl))
-$(eval $(call layout_stage,9_detail_route,detail_route,$(RUN)/8_2_route_repaired.odb,flow/$(BLOCK)/route.tcl))
-$(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl))
+$(eval $(call layout_stage,7_cts,cts,$(RUN)/6_repaired.odb,flow/$(BLOCK)/clock.tcl flow/$(BLOCK)/clock_cells.tcl flow/lib/clock_balance.tcl constraints/shift.sdc))
+$(eval $(call layout_stage,8_global_route,global_route,$(RUN)/7_cts.odb,flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock_cells.tcl flow/lib/clock_balance.tcl))
+$(eval $(call layout_stage,8_2_route_repaired,route_repair,$(RUN)/8_global_route.odb,flow/$(BLOCK)/route.tcl flow/lib/clock_balance.tcl))
+$(eval $(call layout_stage,9_detail_route,detail_route,$(RUN)/8_2_route_repaired.odb,flow/$(BLOCK)/route.tcl flow/lib/cell_access.tcl))
+$(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl flow/lib/cell_access.tcl))
 
 # ECO=0 takes the final views from the routed database without the ECO
 # stage, as in run R06, whose ECO route did not complete
@@ -192,3 +192,5 @@ picture:
 	    xvfb-run -a -s "-screen 0 2400x1600x24" openroad -gui -no_init scripts/layout_picture.tcl
 	convert $(RUN)/reports/picture_full.png -resize 800x $(PICTURE)
 	rm -f $(RUN)/reports/picture_full.png
+
+include flow/views.mk

@@ -805,23 +805,55 @@ views, the drop figures are estimates.
 ==========
 
 Both clocks enter within 20 um of the south-west corner. Clock buffers and
-clock gates are LVT. The clk tree is limited to 350 ps of insertion delay
-and 80 ps of skew at SS, to match the neighboring engines.
+clock gates are SLVT. The clk tree is limited to 350 ps of insertion delay
+and 80 ps of skew at SS, to match the neighboring engines, and is built to
+320 ps and 65 ps, so that routing can vary the tree by 30 ps and 15 ps
+without a miss. Insertion and skew are measured as the project's clock
+report measures them, from the late arrivals at every register and SRAM
+clock pin with the constraints' 5% derate.
 
 The farthest sinks lie near the north-east corner, at the pins of the
 pooling macro and at the east end of the array, about 390 um of Manhattan
-distance from the clock pins at the first estimate. With RVT cells and
-default clock wiring this would cost about 390 ps. The clock therefore
-runs from the corner in a trunk of large LVT buffers, placed on M6 and M7
-with a non-default rule, to taps over the array, from which
-the tree builder drives the registers. The trunk and the LVT cells bring
-the estimate to about 305 ps. Each segment of the tree has an insertion
-budget that is checked after the tree is built.
+distance from the clock pins at the first estimate. The clock therefore
+runs from the corner in a trunk of large buffers, placed on M6 and M7 with
+a non-default rule, to taps over the array, from which the tree builder
+drives the registers.
 
 The clock pins of the SRAMs are part of the register tree, so that the
 macros are clocked with their registers and need no separate macro tree.
 
-9.1 Tree structure
+9.1 Insertion budget
+--------------------
+
+Run R06, with LVT clock cells, measured 354.4 ps of insertion and 87.8 ps
+of skew on the routed layout: 115.3 ps from the clk pin to the hub, the
+rest below it. The latest sinks were the two activation buffers, whose
+clock buffers stood 20 um from their pins, and registers behind heavily
+loaded clock gates. The earliest were registers behind lightly loaded
+gates. The budget below follows from those figures.
+
+==============================  ===========  ======================================
+Segment                         Budget (ps)  Derivation
+==============================  ===========  ======================================
+clk pin to hub                  100          R06's 115.3 ps, SLVT cells about 13%
+                                             faster (BUFx16f at SS, 20 ps input
+                                             slew, 23 fF: 30.0 ps LVT, 25.3 ps
+                                             SLVT)
+Hub to register and SRAM pins   220          Taps, region trees, gates, registers
+Total                           320          Limit 350 less 30 for routing
+Skew                            65           Limit 80 less 15 for routing
+==============================  ===========  ======================================
+
+SLVT clock cells cost little of the SLVT budget: the tree, its gates and
+balance buffers are about 1,600 of some 90,000 cells, against the cap of
+25%. A faster tree shortens every clock path alike, so hold at the
+registers depends on the skew, which falls with it. The tree stage
+estimates every clock wire as M5, which overstates the trunk and tap wires
+(on R07 the hub read 133 ps there), so a budget miss at that stage is
+reported and the flow goes on. The limits are checked on the routed
+layout, at every corner and in both modes.
+
+9.2 Tree structure
 ------------------
 
 The clk tree is built from the parts listed in the following table. The
@@ -839,9 +871,11 @@ Taps               BUFx16f          At the hub, one for the registers and one
                                     for the clock gates of each region
 Region trees       BUFx8 to BUFx24  Built by the tree builder below each tap,
                                     with the root buffer in the region
-Clock gates        ICGx8DC          At the centre of a group of at most 32
-                                    registers spanning at most 30 um
-SRAM clock         BUFx24           At the SRAM clock pin
+Clock gates        ICGx1 to         At the centre of a group of at most 16
+                   ICGx8DC          registers spanning at most 20 um
+Balance buffers    BUFx4f           At a clock gate whose registers arrive
+                                    early
+SRAM clock         BUFx12f          At the SRAM clock pin
 buffers
 =================  ===============  ==========================================
 
@@ -850,8 +884,7 @@ in the regions, take a non-default rule on M6 and M7 of the minimum width
 (32 nm) and twice the minimum spacing (64 nm). The plan asked for twice the
 minimum width, but the kit's width table on M6 and M7 allows 32 nm, then
 160 nm and wider, and its DRC deck flags a 64 nm wire (rules M6.W.3 and
-M7.W.3, seen on the layout of run R04). The tree builder balances the
-sixteen region trees against each other, the gated registers included.
+M7.W.3, seen on the layout of run R04).
 
 Clock nets route on M6 and M7, except the leaf nets that drive register,
 gate or SRAM clock pins, which the global router keeps on the signal
@@ -859,24 +892,49 @@ layers (M2 to M7). Routed with the signal nets on M2 to M7, the trunk took
 M4 and M5 and the insertion delay at global route reached 483 ps (run R05);
 on M6 and M7 the same tree read 344 ps.
 
+9.3 Clock gates
+---------------
+
 Each clock gate drives its registers directly, without a tree of its own.
-A gate with more than 32 registers, or with registers spread over more
-than 30 um, is therefore copied once for each compact group of them. The
+A gate with more than 16 registers, or with registers spread over more
+than 20 um, is therefore copied once for each compact group of them. The
 copies share the clock, enable and test enable of the gate, so the gating
 of every register is unchanged. Most enables of the netlist thus have
-several gates in the layout.
+several gates in the layout. R06 allowed 32 registers over 30 um, and 16
+of its register clock pins had 75 ps edges at TT against the limit of 60
+ps.
 
-The SRAM clock pins are taken off the clock before the tree is built. Each
-is then fed by a buffer of its own from the clock input of the nearest
-last-stage driver, a leaf buffer or a clock gate, so the macro sees as
-many stages as the registers next to it.
+9.4 Balance
+-----------
 
-The insertion budget at SS is 130 ps from the clk pin to the hub and
-220 ps from the hub to the register and SRAM clock pins. The tree stage
-estimates every clock wire as M5, which overstates the trunk and tap
-wires, so a budget miss there is reported and the flow goes on. The limits
-of 350 ps and 80 ps are checked on the routed layout, at every corner and
-in both modes.
+The tree builder balances the sixteen region trees at their sinks, which
+for the gate taps are the clock inputs of the gates. It does not see the
+gates' own delay or their loads, and on R07's first tree the gated
+registers spread from 45 ps before the others to 20 ps after them. The
+balance is therefore made below the builder, towards the mean arrival at
+the ungated registers. A gate whose registers arrive more than 4 ps early
+is made smaller, down to ICGx1, which delays its output, as far as the
+slew at its registers stays within 55 ps at SS, which leaves room under the
+limit of 60 ps at TT for the routed wires. A lightly loaded gate is
+no slower when made smaller, so a gate still more than 12 ps early then
+gets up to three BUFx4f in series at its clock input. Leaf buffers of the
+region trees that drive only registers are made smaller in the same way,
+but no buffer is added above the ungated registers. A register that the
+tree builder hangs directly on an inner buffer of a tree is moved to the
+leaf net within 20 um whose registers arrive nearest the mean: on R07's
+first tree, eleven such registers arrived 35 ps before the mean.
+
+The SRAM clock pins are taken off the clock before the tree is built.
+Each is then fed by a BUFx12f at its pin, because the pin takes 25 fF and
+on R06 a buffer 20 um away spent 17 ps on the wire. The buffer's input
+joins the clock net within 20 um of the pin whose arrival, with the
+buffer's measured delay, is nearest the mean arrival at the registers.
+
+The balance is made twice: after the tree is built, on the stage's M5
+estimate of the clock wires, and again on the global-route guides before
+the first repair, since the leaf nets route on the signal layers. The
+second pass sizes every gate again and adds buffers where the first left
+a gate early.
 
 10 Port timing
 ==============
@@ -964,3 +1022,28 @@ Placed cells                           about 48,000
 The loop timing report gives the setup slack of each single-cycle loop at
 SS, together with the clock insertion delay at the flops of the lane
 farthest from the clock corner.
+
+11.1 Repair margins
+-------------------
+
+Timing is repaired for the last time on the global-route guides, and the
+detailed router then follows those guides. The margins of that repair
+cover the gap between the guide estimate and the extracted layout, which
+R06 measured as given in the following table.
+
+=============  =====================  ====================  ========
+Figure         Last guide estimate    Extracted layout      Margin
+=============  =====================  ====================  ========
+Setup at SS    -42.4 ps               -60.7 ps              20 ps
+Hold at FF     -4.5 ps                -11.0 ps              12 ps
+Slew at SS     within 320 ps          24 pins, to 469 ps    20%
+Capacitance    within limits          within limits         20%
+=============  =====================  ====================  ========
+
+The setup and hold margins are the measured loss, 18.3 ps and 6.5 ps,
+rounded up and with 5 ps more on hold for the TT corner, which the repair
+does not load. The slews that broke the limit were single long nets of
+small gates (an AO21x1 into an activation buffer's write data), which a
+repair with a 20% margin buffers. The repair's last round routes only what
+it changed, so that its guides are the ones it timed.
+

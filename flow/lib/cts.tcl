@@ -5,6 +5,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_balance.tcl
 open_stage 6_repaired
 
 set block [ord::get_db_block]
@@ -125,13 +126,14 @@ foreach clock [all_clocks] {
 # Macro clock pins on the register tree
 # ----------------------------------------------------------------------------
 
-# Each macro gets a buffer of its own beside a last-stage driver of its
-# clock, a leaf buffer or a clock gate, fed from that driver's clock input,
-# so that it sees as many stages as the registers there. Of the drivers
-# within macro_reach of the clock pin, the one whose output arrival is
-# nearest the mean arrival at the registers is taken. Where none is that
-# close, the nearest one feeds a buffer at the clock pin, because the pin
-# takes 25 fF and a long wire to it would slow its edge.
+# Each macro gets a buffer of its own at its clock pin, fed from the clock
+# input of a last-stage driver, a leaf buffer or a clock gate, so that it
+# sees as many stages as the registers there. Of the drivers within
+# macro_reach of the clock pin, the one whose output arrival is nearest
+# the mean arrival at the registers is taken, else the nearest one. The
+# buffer stands at the pin because the pin takes 25 fF: on R06 a buffer
+# beside its driver spent 17 ps on the 20 um wire to the pin, and the two
+# activation buffers were the latest sinks of the tree.
 proc output_arrival {inst} {
     set output [expr {[is_gate $inst] ? "GCLK" : "Y"}]
     return [get_property [sta::find_pin [$inst getName]/$output] arrival_max_rise]
@@ -155,14 +157,9 @@ foreach entry $macro_clock_pins {
         utl::error FLW 705 "no register tree found for [[$iterm getInst] getName]"
     }
     lassign $best score driver distance
-    lassign [$driver getLocation] x y
-    if {$distance > $macro_reach} {
-        set x $pin_x
-        set y $pin_y
-    }
     set name  clock_macro_[string map {. _ \\ "" \[ _ \] _} [[$iterm getInst] getName]]
     set input [[$driver findITerm [expr {[is_gate $driver] ? "CLK" : "A"}]] getNet]
-    $iterm connect [add_clock_buffer $name $macro_cell $x $y $input]
+    $iterm connect [add_clock_buffer $name $macro_cell $pin_x $pin_y $input]
     utl::info FLW 706 [format "%s clock from the input of %s, %.1f um away" [[$iterm getInst] getName] \
         [$driver getName] $distance]
 }
@@ -202,6 +199,13 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $tree_wire_layer
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Gate sizes and macro feeds for balance
+# ----------------------------------------------------------------------------
+
+balance_clock_tree cts_ [lmap entry $macro_clock_pins { lindex $entry 0 }]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

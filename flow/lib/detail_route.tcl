@@ -7,6 +7,7 @@ source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
 open_stage 8_2_route_repaired
+source flow/lib/cell_access.tcl
 
 set_thread_count $::env(THREADS)
 source flow/$block_name/route.tcl

@@ -4,10 +4,14 @@
 # incremental global and detailed routing of the nets that changed
 # ============================================================================
 
+# Hold is repaired at TT as well: R06 missed it there by 1.3 ps on a scan
+# input that met it at FF
+set flow_corners {ss tt ff}
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
 open_stage 9_detail_route
+source flow/lib/cell_access.tcl
 
 set_thread_count $::env(THREADS)
 source flow/$block_name/route.tcl
@@ -21,8 +25,9 @@ proc read_extracted {name} {
     global run_dir kit_dir
     extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
     write_spef $run_dir/$name.spef
-    read_spef -corner ss $run_dir/$name.spef
-    read_spef -corner ff $run_dir/$name.spef
+    foreach corner $::flow_corners {
+        read_spef -corner $corner $run_dir/$name.spef
+    }
 }
 
 # An instance's master and place, and a net's pin count, before the repair
@@ -41,8 +46,9 @@ proc snapshot {} {
 # detailed route of this database found 2.5 million faults. The repair
 # therefore reads the parasitics that the routing stage extracted after
 # writing its database.
-read_spef -corner ss $run_dir/9_detail_route.spef
-read_spef -corner ff $run_dir/9_detail_route.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $run_dir/9_detail_route.spef
+}
 report_stage 9_2_eco_routed
 report_checks -path_delay min -corner ff -group_path_count 10 -endpoint_path_count 1 -format end \
     -digits 1 > $run_dir/reports/9_2_eco_routed_hold.txt
@@ -65,15 +71,27 @@ repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
 repair_timing -setup -setup_margin 0 -repair_tns 100 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal
 # Cells whose master is unchanged are locked while the new and resized
-# ones are legalized, so that only those move
+# ones are legalized, so that only those move. The new and resized cells
+# keep a free site on each side: on R06 a hold buffer that abutted a
+# register left its scan input without an access point (DRT-1231).
 set locked {}
+set padded {}
 foreach inst [$block getInsts] {
     set key inst:[$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $key]
-        && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
+    if {[dict exists $before $key] && [lindex [dict get $before $key] 0] eq [[$inst getMaster] getName]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend padded $inst
     }
+}
+# set_placement_padding -instances takes timer instances, so its inner
+# command is called with the database instances
+foreach inst $padded {
+    dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
 foreach inst $locked {
@@ -149,10 +167,11 @@ utl::info FLW 951 "ECO: [llength $changed] cells changed, [dict size $neighbours
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-# A pin left without an access point (DRT-1231) has its net unrouted and
-# the route is run again, up to three times
-set attempt 0
-while 1 {
+# A pin left without an access point (DRT-1231) has its net and its
+# neighbours' nets unrouted and the route is run again, up to three times.
+# With nothing changed the database is still fully routed.
+set attempt [expr {$rerouted == 0 && [llength $changed] == 0 ? 4 : 0}]
+while {$attempt < 4} {
     incr attempt
     utl::teeStringBegin
     set failed [catch {
@@ -168,11 +187,27 @@ while 1 {
     if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
         error $message
     }
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+    # The pin's net and the nets of the cells beside it lose their wires
+    set inst [$block findInst $inst_name]
+    set box  [$inst getBBox]
+    set nets [list [[$inst findITerm $pin_name] getNet]]
+    foreach entry [dict get $rows [$box yMin]] {
+        lassign $entry x0 x1 other
+        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+            foreach iterm [$other getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                    lappend nets [$iterm getNet]
+                }
+            }
+        }
     }
-    utl::warn FLW 954 "detailed route attempt $attempt: $inst_name/$pin_name had no access point, [$net getName] is unrouted"
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    utl::warn FLW 954 "detailed route attempt $attempt: $inst_name/$pin_name had no access point,\
+ [llength [lsort -unique $nets]] nets around it are unrouted"
 }
 
 set markers [detailed_route_num_drvs]

@@ -3,6 +3,7 @@
 # Fill, final database, DEF, netlist and extracted timing
 # ============================================================================
 
+set flow_corners {ss tt ff}
 source flow/lib/open.tcl
 source flow/lib/report.tcl
 set ::clock_tree_built 1
@@ -48,8 +49,9 @@ write_verilog -remove_cells $physical_only $run_dir/final.v
 # once they are read back, for each corner.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $run_dir/final.spef
-read_spef -corner ss $run_dir/final.spef
-read_spef -corner ff $run_dir/final.spef
+foreach corner $flow_corners {
+    read_spef -corner $corner $run_dir/final.spef
+}
 report_stage 10_final
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $run_dir/reports/10_setup_paths.txt

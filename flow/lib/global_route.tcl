@@ -5,6 +5,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_balance.tcl
 set ::clock_tree_built 1
 open_stage 7_cts
 
@@ -52,7 +53,26 @@ if {$antenna_nets > 0} {
 
 estimate_parasitics -global_routing
 report_stage 8_global_route
+report_clock_figures 8_global_route
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $run_dir/reports/8_setup_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/8_hold_paths.txt
+
+# ----------------------------------------------------------------------------
+# Clock balance on the guides
+# ----------------------------------------------------------------------------
+
+# The tree stage balanced the gated registers on its M5 estimate of every
+# clock wire. The leaf nets route on the signal layers, so the balance is
+# made again on the guides. A second estimate in this session stops with
+# EST-0104 after the incremental route, so the repair stage reports the
+# balanced figures.
+source flow/$block_name/clock_cells.tcl
+global_route -start_incremental
+# The macro feeds of the tree stage are kept: joined to another net, a
+# macro's wire is known only after the incremental route
+balance_clock_tree gr_ {}
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $run_dir/reports/8_congestion_balance.rpt
 save_stage 8_global_route

@@ -26,8 +26,12 @@ set func_sdc [lindex [dict get $design flow sdc] 0]
 # Timing views: SS for setup, FF for hold
 # ----------------------------------------------------------------------------
 
-define_corners ss ff
-foreach corner {ss ff} {
+# A stage may add TT before this file is sourced
+if {![info exists flow_corners]} {
+    set flow_corners {ss ff}
+}
+define_corners {*}$flow_corners
+foreach corner $flow_corners {
     set tag [string toupper $corner]
     foreach file [concat [kit_liberty $tag $vt_flavours] [macro_liberty $macro_cells]] {
         read_liberty -corner $corner $file

@@ -42,6 +42,9 @@ proc report_stage {stage} {
     lappend lines [format "setup_wns_ss_ps  %.1f" [worst_slack -max -corner ss]]
     lappend lines [format "setup_tns_ss_ps  %.1f" [total_negative_slack -max -corner ss]]
     lappend lines [format "hold_wns_ss_ps   %.1f" [worst_slack -min -corner ss]]
+    if {"tt" in $::flow_corners} {
+        lappend lines [format "hold_wns_tt_ps   %.1f" [worst_slack -min -corner tt]]
+    }
     lappend lines [format "hold_wns_ff_ps   %.1f" [worst_slack -min -corner ff]]
     lappend lines [format "hold_tns_ff_ps   %.1f" [total_negative_slack -min -corner ff]]
     lappend lines [format "cells            %d" $cells]

@@ -5,28 +5,23 @@
 
 source flow/lib/open.tcl
 source flow/lib/report.tcl
+source flow/lib/clock_balance.tcl
 set ::clock_tree_built 1
 open_stage 8_global_route
 
 source flow/$block_name/route.tcl
 
 # ----------------------------------------------------------------------------
-# Repair on the guides, then a new global route
+# Repair on the guides
 # ----------------------------------------------------------------------------
 
 # The placement estimate missed the routed wires by about 60 ps of setup
 # and hold, so repair runs again on the guides before detailed routing.
-# Incremental global routing stopped in hold repair with GRT-0183 (heap
-# underflow), so the repaired placement is routed again in full. On R05 the
-# new routes cost 43 ps of the setup that the repair had won, so a second
-# round repairs on the new guides and routes again.
-proc route_again {round} {
+# The first round's repair is large, so its placement is routed again in
+# full. The second round repairs on those guides and routes only what it
+# changed, so the detailed router follows the guides that were timed.
+proc check_overflow {messages round} {
     global run_dir
-    utl::teeStringBegin
-    global_route -allow_congestion -congestion_iterations 10 -verbose \
-        -congestion_report_file $run_dir/reports/8_2_congestion_$round.rpt
-    set messages [utl::teeStringEnd]
-
     set overflow ""
     foreach line [split $messages "\n"] {
         if {[regexp {^Total\s.*/\s*(\d+)\s*$} $line -> total]} {
@@ -34,24 +29,42 @@ proc route_again {round} {
         }
     }
     if {$overflow eq ""} {
-        utl::error FLW 807 "the global router printed no congestion table"
+        utl::error FLW 807 "the global router printed no congestion table in round $round"
     }
     if {$overflow > 0} {
         utl::error FLW 808 "global route leaves $overflow overflowing edges, see $run_dir/reports/8_2_congestion_$round.rpt"
     }
 }
 
-foreach round {1 2} {
+proc repair_on_guides {round} {
+    global route_setup_margin route_hold_margin route_slew_margin route_cap_margin run_dir
     estimate_parasitics -global_routing
+    report_clock_figures 8_2_round$round
     utl::info FLW 809 [format "round %d on the guides: setup %.1f ps at SS, hold %.1f ps at FF" $round \
         [worst_slack -max -corner ss] [worst_slack -min -corner ff]]
-    repair_design
-    repair_timing -setup -repair_tns 100 -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
     detailed_placement
     check_placement -verbose
-    route_again $round
 }
+
+# ----------------------------------------------------------------------------
+# Repair rounds
+# ----------------------------------------------------------------------------
+
+# Round 1, then a full global route
+repair_on_guides 1
+utl::teeStringBegin
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file $run_dir/reports/8_2_congestion_1.rpt
+check_overflow [utl::teeStringEnd] 1
+
+# Round 2, routed incrementally. Without -allow_congestion the router
+# stops the stage on any overflow.
+global_route -start_incremental
+repair_on_guides 2
+global_route -end_incremental -congestion_report_file $run_dir/reports/8_2_congestion_2.rpt
 
 # ----------------------------------------------------------------------------
 # Checks and figures
@@ -64,6 +77,7 @@ if {$antenna_nets > 0} {
 
 estimate_parasitics -global_routing
 report_stage 8_2_route_repaired
+report_clock_figures 8_2_route_repaired
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
     -fields {fanout cap slew} -digits 1 > $run_dir/reports/8_2_setup_paths.txt
 report_checks -path_delay min -corner ff -group_path_count 5 -digits 1 > $run_dir/reports/8_2_hold_paths.txt

@@ -3,33 +3,12 @@
 # moira_sve clock trunk from the south-west corner to region taps
 # ============================================================================
 
-# ----------------------------------------------------------------------------
-# Cells, layers and insertion budgets
-# ----------------------------------------------------------------------------
-
-set trunk_cell       BUFx16f_ASAP7_75t_L
-set tap_cell         BUFx16f_ASAP7_75t_L
-set gate_cell        ICGx8DC_ASAP7_75t_L
-set macro_cell       BUFx24_ASAP7_75t_L
-set macro_reach      20.0
-set tree_cells       {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set tree_root_cell   BUFx24_ASAP7_75t_L
-set tree_wire_layer  M5
-set tree_options     {-distance_between_buffers 100 -sink_clustering_max_diameter 30}
-set gate_fanout      32
-set gate_span        30.0
-set trunk_layers     {M6 M7}
-set trunk_max_length 120.0
+source flow/$block_name/clock_cells.tcl
 
 # The core is cut into region_columns x region_rows regions, each with a
 # tap for its registers and one for its clock gates
 set region_columns 4
 set region_rows    2
-
-# Insertion delay at SS: clock pin to the hub, then hub to the register
-# and macro clock pins
-set trunk_budget_ps 130.0
-set tree_budget_ps  220.0
 
 # ----------------------------------------------------------------------------
 # Helpers
@@ -53,10 +32,6 @@ proc region_of {iterm} {
     return ${column}_$row
 }
 
-proc is_gate {inst} {
-    return [string match ICG* [[$inst getMaster] getName]]
-}
-
 proc centre_of {iterms} {
     set sum_x 0.0
     set sum_y 0.0
@@ -66,25 +41,6 @@ proc centre_of {iterms} {
         set sum_y [expr {$sum_y + $y}]
     }
     return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
-}
-
-proc place_at {inst x y} {
-    $inst setLocation [expr {round($x)}] [expr {round($y)}]
-    $inst setPlacementStatus PLACED
-}
-
-# Trunk buffers are of source type TIMING, which the tree builder passes
-# through without building below them
-proc add_clock_buffer {name master x y input_net} {
-    global block db
-    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
-    place_at $inst $x $y
-    $inst setSourceType TIMING
-    [$inst findITerm A] connect $input_net
-    set output [odb::dbNet_create $block ${name}_out]
-    $output setSigType CLOCK
-    [$inst findITerm Y] connect $output
-    return $output
 }
 
 # ----------------------------------------------------------------------------

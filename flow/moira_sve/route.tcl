@@ -28,3 +28,14 @@ set_global_routing_layer_adjustment M4 0.25
 set_global_routing_layer_adjustment M5 0.25
 set_global_routing_layer_adjustment M6 0.25
 set_global_routing_layer_adjustment M7 0.25
+
+# ----------------------------------------------------------------------------
+# Repair margins on the guides
+# ----------------------------------------------------------------------------
+
+# R06 lost 18.3 ps of setup at SS and 6.5 ps of hold at FF from the last
+# guide estimate to the extracted layout, and 24 nets broke the slew limit
+set route_setup_margin 20
+set route_hold_margin  12
+set route_slew_margin  20
+set route_cap_margin   20
