@@ -30,6 +30,10 @@ proc pin_of {iterm} {
     return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+proc clocked_by {iterm clock} {
+    return [expr {$clock in [lmap found [get_property [pin_of $iterm] clocks] { get_name $found }]}]
+}
+
 # Mean arrival and worst slew over the input pins of a net
 proc load_figures {net} {
     set sum   0.0
@@ -86,8 +90,8 @@ proc size_gate {gate target} {
 # smaller. The macro buffers are then fed again from the
 # clock net within macro_reach whose arrival, plus the buffer's own delay
 # as now measured, is nearest the target. The target is the mean arrival at
-# the ungated registers.
-proc balance_clock_tree {prefix macro_pins} {
+# the clock's ungated registers, and only that clock's tree is changed.
+proc balance_clock_tree {clock prefix macro_pins} {
     global gate_cell gate_delay_cell gate_delay_threshold gate_delay_chain balance_tolerance macro_reach leaf_sizes gate_slew_limit
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -95,12 +99,12 @@ proc balance_clock_tree {prefix macro_pins} {
     set gates    {}
     set ungated  {}
     foreach inst [$block getInsts] {
-        if {[is_gate $inst]} {
-            lappend gates $inst
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || ![clocked_by $clock_pin $clock]} {
             continue
         }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+        if {[is_gate $inst]} {
+            lappend gates $inst
             continue
         }
         set driver [[$clock_pin getNet] getFirstOutput]
@@ -121,7 +125,8 @@ proc balance_clock_tree {prefix macro_pins} {
         set registers [lmap iterm [$net getITerms] {
             expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![is_gate [$iterm getInst]] ? $iterm : [continue]}
         }]
-        if {[llength $registers] == 0 || [llength $registers] + 1 != [llength [$net getITerms]]} {
+        if {[llength $registers] == 0 || [llength $registers] + 1 != [llength [$net getITerms]]
+            || ![clocked_by [lindex $registers 0] $clock]} {
             continue
         }
         lassign [load_figures $net] arrival slew
@@ -153,7 +158,8 @@ proc balance_clock_tree {prefix macro_pins} {
     # leaf net within macro_reach whose registers arrive nearest the target
     set leaf_nets {}
     foreach inst [$block getInsts] {
-        if {[string match clkbuf_leaf_* [$inst getName]] && [$inst findITerm Y] ne "NULL"} {
+        if {[string match clkbuf_leaf_* [$inst getName]] && [$inst findITerm Y] ne "NULL"
+            && [clocked_by [$inst findITerm A] $clock]} {
             set net [[$inst findITerm Y] getNet]
             lappend leaf_nets [list $net [lindex [load_figures $net] 0]]
         }
@@ -161,7 +167,7 @@ proc balance_clock_tree {prefix macro_pins} {
     set moved 0
     foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [is_gate $inst] || [$clock_pin getNet] eq "NULL"} {
+        if {$clock_pin eq "NULL" || [is_gate $inst] || [$clock_pin getNet] eq "NULL" || ![clocked_by $clock_pin $clock]} {
             continue
         }
         set driver [[$clock_pin getNet] getFirstOutput]
@@ -225,7 +231,7 @@ proc balance_clock_tree {prefix macro_pins} {
                 continue
             }
             foreach load [$net getITerms] {
-                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock]} {
+                if {![$load isInputSignal] || [[[$load getInst] getMaster] isBlock] || ![clocked_by $load $clock]} {
                     continue
                 }
                 lassign [$load getAvgXY] found x y

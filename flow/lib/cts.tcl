@@ -205,7 +205,7 @@ estimate_parasitics -placement
 # Gate sizes and macro feeds for balance
 # ----------------------------------------------------------------------------
 
-balance_clock_tree cts_ [lmap entry $macro_clock_pins { lindex $entry 0 }]
+balance_clock_tree clk cts_ [lmap entry $macro_clock_pins { lindex $entry 0 }]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------

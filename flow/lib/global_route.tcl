@@ -71,7 +71,7 @@ source flow/$block_name/clock_cells.tcl
 global_route -start_incremental
 # The macro feeds of the tree stage are kept: joined to another net, a
 # macro's wire is known only after the incremental route
-balance_clock_tree gr_ {}
+balance_clock_tree clk gr_ {}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $run_dir/reports/8_congestion_balance.rpt
