@@ -12,39 +12,54 @@ clock, power and time the macro without changing any of its budgets. The
 function, the port list and the register map are given in the
 specification and in the interface specification.
 
-Every figure below was measured on the final layout of run R06, whose
-views were written from the routed database without the ECO stage
-(``build/r06_noeco``), with parasitics extracted by the kit's rules.
-Figures that rest on the kit's abstract or typical-only SRAM views are
-marked as estimates. R06 is not signed off. Its sign-off failed on one
-setup path inside the macro (-60.7 ps at SS), on hold at FF (-11.0 ps,
-132 endpoints) and TT (-1.3 ps), on 24 slews at SS, on 16 clock edges of
-75 ps at TT against 60 ps and on one DRC fault in a clock gate. The
-project's clock report finds the clk insertion delay and skew of section
-4 over their limits at SS. Every port path meets its budget at SS, TT and
-FF in the ``func`` mode (section 5).
+Every figure below was measured on the final layout of run R08, one
+``make signoff`` from a clean checkout of commit 5620253, with parasitics
+extracted by the kit's rules. Figures that rest on the kit's abstract or
+typical-only SRAM views are marked as estimates. R08 is not signed off:
+its sign-off misses setup by 0.3 ps at SS on two endpoints and hold by
+1.0 ps at FF on four, all inside the macro. Every other check of the
+sign-off and of the project passes, among them the clock limits of
+section 4, and every port path meets its budget at SS, TT and FF in the
+``func`` mode (section 5).
 
 2 Views
 =======
 
-The views handed over are listed in the following table. Each is built by
-make from the block's checkout.
+The views handed over are listed in the following table. ``make views``
+builds them from the final database into ``build/moira_sve/views/``, and
+``make signoff`` builds them too. None of them is committed.
 
 ===========================  =================================================
 View                         Content
 ===========================  =================================================
-build/moira_sve/final.gds    Final layout of the macro
-build/moira_sve/final.def    Final placement and routing
-build/moira_sve/final.v      Final Verilog netlist, scan chains included
-build/moira_sve/final.spef   Extracted parasitics
-constraints/func.sdc         Constraints of the ``func`` mode
-constraints/shift.sdc        Constraints of the ``shift`` mode
+moira_sve.gds                Final layout of the macro, filled, as signed off
+moira_sve.lef                Abstract: outline, signal pins with their layers,
+                             VDD and VSS on M8 and M9, obstructions on M1 to M9
+moira_sve_SS.lib,            Timing models at each corner from the extracted
+moira_sve_TT.lib,            layout, one timer session a corner, with port
+moira_sve_FF.lib             timing and the clock pins' insertion delay
+moira_sve.v                  Final Verilog netlist, scan chains included
+moira_sve_power.v            The same with power pins, for the chip's LVS
+moira_sve_SS.spef (TT, FF)   Extracted parasitics; one set of extraction
+                             rules serves every corner of the kit
+moira_sve_func.sdc,          Stand-alone constraints of each mode, with the
+moira_sve_shift.sdc          mean clock arrivals written out as values
 ===========================  =================================================
 
-A LEF abstract and Liberty timing models of the macro are not written by
-the flow yet. In run R06 the ECO stage did not complete, so its final views
-were written from the routed database by the final stage in a run folder
-of their own (``build/r06_noeco``).
+The timing models leave the block's 5% OCV derate aside, since the timer
+writes them without it. Their input setup and hold checks therefore read
+larger than flat timing of the same netlist: on R06, ``wgt_tvalid`` setup
+read 94.5 ps in the model against 40.1 ps flat, and ``feat_tlast`` hold
+30.6 ps against 0.3 ps. Outputs read slightly pessimistic. The budgets
+hold in both, but the chip must not use slack beyond them.
+
+``make integration-check`` reads only the LEF, the SS and FF models and the
+``func`` constraints, as the top level would. It places the macro in a
+larger die, checks every pin against the side and layer of section 3,
+checks that the M8 and M9 straps of VDD and VSS can be reached from the
+macro's edges, and times each port against its budget at SS (setup) and
+FF (hold). ``make integration-check-fault`` moves ``res_tvalid`` to the
+west edge of a copy of the LEF and passes only when the check fails on it.
 
 The kit provides the SRAMs only as abstract views with a typical Liberty
 model. Their cells in the GDS are empty.
@@ -52,7 +67,7 @@ model. Their cells in the GDS are empty.
 3 Placement and pins
 ====================
 
-The outline of run R06, fixed at RTL freeze, is a rectangle of 276.048 by
+The outline of run R08, fixed at RTL freeze, is a rectangle of 276.048 by
 172.530 um (47,626.6 um2), with its origin at the lower left corner. It
 holds a core of 269.136 by 168.210 um and a margin of 3.456 um on the east
 and west sides and 2.16 um on the north and south sides. The margin holds
@@ -70,7 +85,7 @@ signal across the macro and reaches it only at its pins. Inside, the four
 SRAMs in a column at the east edge (specification, section 8.2).
 
 The signal pins are grouped by interface in the following table, as
-placed in run R06. The span gives the centres of the first and the last
+placed in run R08 (the same as in R06). The span gives the centres of the first and the last
 pin along the edge, in um from the lower left corner of the outline.
 
 =================  ==========================================  =====  ====  ===========================
@@ -101,13 +116,13 @@ Both clocks enter on the south edge within 20 um of the south-west
 corner, where the chip's clock spine taps in. ``clk`` runs at 1.125 GHz
 (889 ps) and ``cfg_clk`` at 200 MHz (5 ns), asynchronous to it. In scan
 shift both run at 100 MHz. Inside the macro, clk runs from a root buffer
-at its pin through a trunk of LVT buffers on M6 and M7 to taps over the
+at its pin through a trunk of SLVT buffers on M6 and M7 to taps over the
 array, below which the tree builder drives the registers and the SRAM
 clock pins (specification, section 9). All clock buffers and gates are
-LVT.
+SLVT.
 
 The insertion delay of each clock from its pin to the registers in run
-R06 is given in the following table. Min, mean, max and skew are taken
+R08 is given in the following table. Min, mean, max and skew are taken
 midway between the early and the late arrival of each register, which is
 how the port budgets of section 5 count (``scripts/port_clock_report.tcl``).
 The last two columns are the late arrivals under the SDC's 5% derate, with
@@ -117,18 +132,18 @@ delay and 80 ps of skew are judged (``make clock-report``).
 =======  ======  ========  =========  ========  =========  =============  ==============
 Clock    Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Late max (ps)  Late skew (ps)
 =======  ======  ========  =========  ========  =========  =============  ==============
-clk      SS      245.5     284.6      322.5     77.0       354.4          87.8
-clk      TT      191.8     223.7      259.2     67.4       285.1          76.8
-clk      FF      161.9     189.6      224.7     62.8       247.5          71.9
-cfg_clk  SS      81.0      83.7       86.7      5.7        93.9           6.5
-cfg_clk  TT      59.3      62.2       65.1      5.8        70.4           6.5
-cfg_clk  FF      47.7      50.7       53.7      6.0        58.0           6.7
+clk      SS      225.2     250.7      284.4     59.2       306.9          64.8
+clk      TT      183.9     202.3      230.5     46.6       253.8          56.4
+clk      FF      162.9     177.7      207.8     44.9       229.0          54.4
+cfg_clk  SS      71.8      73.5       76.2      4.4        82.4           5.0
+cfg_clk  TT      54.0      55.8       58.5      4.5        63.2           5.0
+cfg_clk  FF      45.3      47.2       50.0      4.7        53.9           5.3
 =======  ======  ========  =========  ========  =========  =============  ==============
 
-At SS the late insertion delay (354.4 ps) and skew (87.8 ps) of clk
-exceed their limits in R06. To match the neighbouring engines, the top
+At SS the late insertion delay (306.9 ps) and skew (64.8 ps) of clk are
+within their limits in R08. To match the neighbouring engines, the top
 level takes the mean arrival as the macro's insertion delay: a clk edge
-at the pin reaches the average register 284.6 ps later at SS and 189.6 ps
+at the pin reaches the average register 250.7 ps later at SS and 177.7 ps
 later at FF. The six SRAM clock pins load the tree with the input
 capacitance of the typical SRAM view.
 
@@ -167,33 +182,33 @@ insertion delay stays outside the budgets.
 Every stream input and output and every register port signal is
 registered at the port, except ``res_tdata[55]``, which is tied to 0
 (interface specification, section 5). The clock arrival at the port
-registers of each interface in run R06 at SS is given in the following
+registers of each interface in run R08 at SS is given in the following
 table, taken midway between early and late as in section 4. The last
 column is the largest distance of a port register from its clock's mean
-arrival over all registers (284.6 ps for clk and 83.7 ps for cfg_clk).
+arrival over all registers (250.7 ps for clk and 73.5 ps for cfg_clk).
 
 ==============  =========  =========  ================  =========  ================
 Interface       Registers  Mean (ps)  Min to max (ps)   Skew (ps)  From mean (ps)
 ==============  =========  =========  ================  =========  ================
-Features in     72         296.8      284.2 to 305.3    21.1       20.7
-Weight tiles    133        284.5      281.1 to 302.3    21.2       17.7
-Results out     66         293.3      288.9 to 296.7    7.8        12.1
-Register port   79         83.7       81.0 to 85.3      4.4        2.7
+Features in     72         256.2      239.0 to 277.7    38.7       27.0
+Weight tiles    133        244.5      236.5 to 275.2    38.6       24.4
+Results out     66         252.4      246.7 to 256.4    9.7        5.7
+Register port   79         73.4       71.8 to 75.0      3.2        1.7
 ==============  =========  =========  ================  =========  ================
 
-At FF the port registers lie within 11.4 ps of the clk mean (189.6 ps)
-and 3.0 ps of the cfg_clk mean (50.7 ps), and at TT within 14.5 ps and
-2.9 ps. The two clock gates of the result skid buffer, whose enable
+At FF the port registers lie within 21.4 ps of the clk mean (177.7 ps)
+and 1.9 ps of the cfg_clk mean (47.2 ps), and at TT within 23.1 ps and
+1.8 ps. The two clock gates of the result skid buffer, whose enable
 comes from ``res_tready``, are left out of the table. The sign-off's
 clocks check counts the flops at the ends of the scan chains as port
-registers as well. It found every port register within 23.7 ps of the
-clk mean at SS, against its bound of 44.5 ps (5% of the period), the
-farthest being the first flop of scan chain 4.
+registers as well. It found every port register within 27.0 ps of the
+clk mean at SS in R08, against its bound of 44.5 ps (5% of the period),
+the farthest being ``u_feature_ingest.port_user[1]``.
 
 5.3 Port slack
 --------------
 
-The worst slack of the port paths at these budgets in run R06 is given in
+The worst slack of the port paths at these budgets in run R08 is given in
 the following table, setup at SS and hold at FF. The only output of the
 feature and weight streams is their ready signal, and the only input of
 the result stream is ``res_tready``.
@@ -201,10 +216,10 @@ the result stream is ``res_tready``.
 ==============  =============  ==============  ============  =============
 Interface       Setup in (ps)  Setup out (ps)  Hold in (ps)  Hold out (ps)
 ==============  =============  ==============  ============  =============
-Features in     218.5          278.9           5.5           94.9
-Weight tiles    39.1           130.0           16.8          96.8
-Results out     29.8           207.1           22.4          58.8
-Register port   2,679.1        2,589.0         10.5          52.1
+Features in     227.8          266.3           10.0          122.4
+Weight tiles    51.6           157.3           12.8          92.6
+Results out     39.2           200.8           19.3          63.2
+Register port   2,686.2        2,586.8         12.7          54.9
 ==============  =============  ==============  ============  =============
 
 5.4 Drivers and loads
@@ -292,7 +307,7 @@ M9     Straps and supply pins           1.6         20          north-south
 9.2 Power and IR drop
 ----------------------
 
-The sign-off of run R06 measured the power and the static IR drop in the
+The sign-off of run R08 measured the power and the static IR drop in the
 following table at SS, on the testbench's workload of two back-to-back
 utterances of 48 frames. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs count with the power
@@ -301,15 +316,15 @@ that the specification states for them, 8 mW for each 256x256 macro,
 carry none. Power and IR drop are therefore estimates.
 
 ========================================  ======================
-Figure                                    Value (R06, SS)
+Figure                                    Value (R08, SS)
 ========================================  ======================
-Power on the workload                     82.37 mW (estimate)
+Power on the workload                     86.80 mW (estimate)
 SRAMs, at their stated power              57.01 mW (estimate)
-Clock network                             7.63 mW
-Registers                                 8.28 mW
-Other logic                               9.46 mW
-Static IR drop on VDD                     1.72%, 10.9 mV (estimate)
-Static IR drop on VSS                     1.71%, 10.8 mV (estimate)
+Clock network                             11.89 mW
+Registers                                 8.32 mW
+Other logic                               9.58 mW
+Static IR drop on VDD                     1.80%, 11.4 mV (estimate)
+Static IR drop on VSS                     1.53%, 9.6 mV (estimate)
 ========================================  ======================
 
 The drops are measured from the M9 pins with ideal supplies there. The
@@ -320,18 +335,19 @@ the bumps to the macro's pins must stay within the share that remains.
 10 Threshold-voltage mix
 ========================
 
-The cells of the final layout of run R06 are counted by threshold flavour
+The cells of the final layout of run R08 are counted by threshold flavour
 in the following table (``make vt-report``). Taps, fillers and the SRAMs
 are left out. The specification allows at most 25% SLVT cells and any
-share of LVT.
+share of LVT. The SLVT cells are mostly the clock tree, its gates and its
+balance buffers.
 
 =======  ======  =======
 Flavour  Cells   Share
 =======  ======  =======
-LVT      32,695  36.9%
-RVT      55,501  62.7%
-SLVT     341     0.39%
-All      88,537  100%
+LVT      32,159  35.6%
+RVT      56,271  62.3%
+SLVT     1,947   2.15%
+All      90,377  100%
 =======  ======  =======
 
 11 Accumulator loops
@@ -339,31 +355,19 @@ All      88,537  100%
 
 The 41 single-cycle loops of the design, the 40 lane accumulators and the
 pooling accumulator (specification, section 4.3), are reported by ``make
-loop-report`` at SS in the ``func`` mode. On the final layout of run R06
+loop-report`` at SS in the ``func`` mode. On the final layout of run R08
 each loop's worst path is a setup check of clk captured one period after
 its launch, every loop register has a timed path back into its own D pin,
 and none of the 8 exceptions of the constraints reaches a loop. The loop
 paths touch no SRAM. The figures are given in the following table.
 
 =========================================  ========================================
-Figure                                     Value (R06)
+Figure                                     Value (R08)
 =========================================  ========================================
 Loops met in one cycle                     41 of 41
-Worst loop slack                           72.2 ps, pooling accumulator
-Worst lane slack                           121.0 ps, channel 1, frame 1
+Worst loop slack                           109.2 ps, pooling accumulator
+Worst lane slack                           124.8 ps, channel 5, frame 4
 Lane farthest from the clk pin             channel 4, frame 1, at 247.7 um
-Insertion delay at its 50 flops            312.1 to 316.5 ps, late arrivals with
+Insertion delay at its 50 flops            267.1 to 272.2 ps, late arrivals with
                                            the SDC's 5% derate
 =========================================  ========================================
-
-12 Figures to come
-==================
-
-The items in the following table are not yet given for the macro.
-
-============================================  ===========================
-Item                                          Section
-============================================  ===========================
-LEF abstract and Liberty views                2
-Figures of a signed-off run, replacing R06's  1, 4, 5, 9, 10, 11
-============================================  ===========================

@@ -1047,3 +1047,15 @@ small gates (an AO21x1 into an activation buffer's write data), which a
 repair with a 20% margin buffers. The repair's last round routes only what
 it changed, so that its guides are the ones it timed.
 
+With these margins the routed and extracted layouts of runs R07a and R08
+moved as given in the following table. Setup used the whole margin in
+R08, and hold varied by run, so the ECO stage on the extracted layout
+keeps its place.
+
+=====  ===================  ===================  ==================  ==================
+Run    Setup, guides (ps)   Setup, routed (ps)   Hold, guides (ps)   Hold, routed (ps)
+=====  ===================  ===================  ==================  ==================
+R07a   +20.5                +14.7                +9.2                -8.9
+R08    +20.0                0.0                  +8.1                +3.9
+=====  ===================  ===================  ==================  ==================
+

@@ -70,7 +70,7 @@ With gate sizing                            Tree       269.5  -      339.2  69.7
 With delay buffers                          Tree       283.6  -      337.8  54.2
 Same tree (R07a)                            Guides     261.3  303.5  335.0  73.8
 R07a after route repair                     Guides     261.3  297.4  318.9  57.6
-Balance on the guides, before the fix below Guides     272.2  300.4  324.3  52.1
+Guide balance, before the fix below         Guides     272.2  300.4  324.3  52.1
 ==========================================  =========  =====  =====  =====  =====
 
 The balance pass first counted every register of every clock. It moved
@@ -78,7 +78,15 @@ the 81 ``cfg_clk`` registers, which hang on the inner buffers of their
 small tree, onto ``clk`` leaf nets, and the next repair met -1389.4 ps at
 ``reg_ack``. The pass now changes only the ``clk`` tree (commit 5620253);
 the last row above was measured before that fix, with ``cfg_clk``
-registers on ``clk``, and is not a result of the flow as committed.
+registers on ``clk``, and is not a result of the flow as committed. With
+the fix, the same placement read 275.3, 297.9, 326.4 and 51.1 ps at global
+route before the balance on the guides (-77.4 ps of setup, -4.1 ps of
+hold), the figures that R08 repeated.
+
+R07a's routed database was also read with its extracted parasitics: clk
+235.3 ps minimum, 268.7 ps mean, 307.3 ps maximum and 72.0 ps of skew at
+SS. The guides overstate the clock by about 30 ps, and the routed spread
+is wider than theirs.
 
 Route repair and detailed route of R07a
 =======================================
@@ -101,5 +109,17 @@ Hold TNS at FF         0.0 ps        -161.8 ps        -
 Setup kept its margin. Hold lost 18.1 ps at FF, against 6.5 ps in R06.
 The missing endpoints (90) are the ``bank_value`` registers of the
 requantizer behind two gates that arrive late, so their clock on the
-routed leaf nets came later than the guides estimated. The ECO stage
-repairs them.
+routed leaf nets came later than the guides estimated.
+
+ECO trial on R07a
+=================
+
+The ECO stage ran on R07a's routed database with the access rule for the
+clock gates' CLK pins added in the same session. It repaired the 90 hold
+endpoints with 93 buffers and unrouted 461 nets. Its detailed route
+stopped twice with DRT-1231, each time on the CLK pin of a clock gate
+(``u_context_splicer.g_bank[1].g_row[2].u_row_gate.u_icg``, then
+``u_icg_14`` of row 2, bank 0), whose old route reached a finger that the
+new rule had just closed. The trial was stopped on the third attempt, so
+that R08's detailed route would not share the memory with it. R08, routed
+with the rule from the start, met no DRT-1231 in either route.

@@ -20,7 +20,12 @@ R03    a513217  Global route    -58.5     -17,991.0  -128.3    0         -      
 R04    a513217  Final views     -53.2     -          -43.1     0         1      12,441.9   r04_routed.rst
 R05    a513217  Route repair    -43.0     -3,987.9   -11.0     0         -      12,730.4   r05_route_repair.rst
 R06    a513217  Final views     -60.7     -60.7      -11.0     0         0 (1)  12,552.3   r06_full_pass.rst
+R07    a513217  Global route    -77.4     -7,432.2   -4.1      0         -      12,392.9   r07_clock_and_margins.rst
+R07a   a513217  Detailed route  +14.7     0.0        -8.9      0         0      12,755.5   r07_clock_and_margins.rst
+R08    a513217  Sign-off        -0.3      -0.3       -1.0      0         (2)    12,748.8   r08_clean_signoff.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
 R06's GDS (see its record).
+
+(2) No routing fault; see the record for the sign-off's DRC deck.
