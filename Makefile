@@ -67,10 +67,10 @@ synth: $(RUN)/1_synth.v
 # Layout stages, each from the database of the one before
 # ----------------------------------------------------------------------------
 
-# name, script, input, block scripts
+# name, script, input, block scripts, further stamp command
 define layout_stage
 $(RUN)/$(1).stamp: $(3) FORCE
-	$$(call stamp,$(3) flow/lib/$(2).tcl $(4) $$(COMMON))
+	$$(call stamp,$(3) flow/lib/$(2).tcl $(4) $$(COMMON),$(5))
 
 $(RUN)/$(1).odb: $(RUN)/$(1).stamp
 	$$(call run_log,$$(OPENROAD) flow/lib/$(2).tcl,$(1))
@@ -88,7 +88,12 @@ $(eval $(call layout_stage,7_cts,cts,$(RUN)/6_repaired.odb,flow/$(BLOCK)/clock.t
 $(eval $(call layout_stage,8_global_route,global_route,$(RUN)/7_cts.odb,flow/$(BLOCK)/route.tcl flow/$(BLOCK)/clock_cells.tcl flow/lib/clock_balance.tcl))
 $(eval $(call layout_stage,8_2_route_repaired,route_repair,$(RUN)/8_global_route.odb,flow/$(BLOCK)/route.tcl flow/lib/clock_balance.tcl))
 $(eval $(call layout_stage,9_detail_route,detail_route,$(RUN)/8_2_route_repaired.odb,flow/$(BLOCK)/route.tcl flow/lib/cell_access.tcl))
-$(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl flow/lib/cell_access.tcl flow/lib/vt_swap.tcl))
+# ECO_FLOOR and ECO_REPAIR_HOLD_MARGIN are trial settings of the ECO stage
+# (flow/lib/eco.tcl), empty in the flow
+ECO_FLOOR              ?=
+ECO_REPAIR_HOLD_MARGIN ?=
+export ECO_FLOOR ECO_REPAIR_HOLD_MARGIN
+$(eval $(call layout_stage,9_2_eco,eco,$(RUN)/9_detail_route.odb,flow/$(BLOCK)/route.tcl flow/lib/cell_access.tcl flow/lib/vt_swap.tcl,echo 'ECO_FLOOR=$(ECO_FLOOR) ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN)';))
 
 # ECO=0 takes the final views from the routed database without the ECO
 # stage, as in run R06, whose ECO route did not complete

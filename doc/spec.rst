@@ -1092,6 +1092,14 @@ extraction moved the neighbouring paths by up to 6 ps: the routed
 database had met setup and hold, the final layout missed them by 0.3 ps
 and 1.0 ps.
 
+Two trial settings take that second branch on a layout that does not
+need it, so that it can be run end to end: ``ECO_FLOOR`` replaces the
+1 ps floor and ``ECO_REPAIR_HOLD_MARGIN`` the hold margin of the
+branch's repair alone (``make signoff ECO_FLOOR=20
+ECO_REPAIR_HOLD_MARGIN=8``). Both are empty in the flow; the stage's
+content stamp holds their values, so setting or clearing them reruns the
+ECO and the stages after it.
+
 The ECO of R08, the flavour swaps on the same routed database (trial
 R08b, flow of commit 14b007d) and the clean run R09 compare as given in
 the following table; the final figures are the sign-off's. R09's routed

@@ -22,6 +22,22 @@ source flow/$block_name/route.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# A trial can take the second branch on a layout that does not need it:
+# ECO_FLOOR replaces the floor, and ECO_REPAIR_HOLD_MARGIN the hold margin
+# of that branch's repair alone (make eco ECO_FLOOR=20
+# ECO_REPAIR_HOLD_MARGIN=8). Both are empty in the flow, and make's stamp
+# of this stage holds their values.
+set eco_repair_hold_margin $eco_hold_margin
+foreach {setting name} {eco_floor ECO_FLOOR eco_repair_hold_margin ECO_REPAIR_HOLD_MARGIN} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        if {![string is double -strict $::env($name)]} {
+            utl::error FLW 966 "$name is not a number: '$::env($name)'"
+        }
+        set $setting $::env($name)
+        utl::warn FLW 967 "$name overrides the block setting: $setting = $::env($name)"
+    }
+}
+
 # Extraction fills the database's RC network only; the timer sees the
 # parasitics once they are written and read back, for each corner
 proc read_extracted {name} {
@@ -95,7 +111,7 @@ if {!$wire_eco} {
     set before [snapshot]
     global_route -start_incremental
     repair_design
-    repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
+    repair_timing -hold -hold_margin $eco_repair_hold_margin -setup_margin $eco_setup_margin
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100 \
         -skip_buffering -skip_gate_cloning -skip_buffer_removal
     # Cells whose master is unchanged are locked while the new and resized
