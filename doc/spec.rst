@@ -1101,10 +1101,10 @@ content stamp holds their values, so setting or clearing them reruns the
 ECO and the stages after it.
 
 The ECO of R08, the flavour swaps on the same routed database (trial
-R08b, flow of commit 14b007d) and the clean run R09 compare as given in
-the following table; the final figures are the sign-off's. R09's routed
-database was R08's to the byte of its parasitics, and its ECO made the
-same 13 swaps.
+R08b, flow of commit 14b007d), the clean runs R09 and R10 and the forced
+trial R10w compare as given in the following table; the final figures
+are the sign-off's. The routed databases of R09 and R10 were R08's to the
+byte of their parasitics, and their ECOs made the same 13 swaps.
 
 =====  =================================  ===============  ==============  =======
 Run    ECO                                Setup, routed    Hold at FF,     Time
@@ -1114,4 +1114,11 @@ Run    ECO                                Setup, routed    Hold at FF,     Time
 R08    5 hold buffers, 29 nets rerouted   0.0 to -0.3      +3.9 to -1.0    36
 R08b   13 flavour swaps, no wire change   0.0 to +9.0      +3.9 to +5.2    6
 R09    13 flavour swaps, no wire change   0.0 to +9.0      +3.9 to +5.2    5
+R10    13 flavour swaps, no wire change   0.0 to +9.0      +3.9 to +5.2    4
+R10w   13 swaps, then (forced) 46 hold    0.0 to +10.4     +3.9 to +6.8    35
+       buffers, 246 nets rerouted
 =====  =================================  ===============  ==============  =======
+
+R10w forced the second branch with the trial settings above (floor
+20 ps, repair hold margin 8 ps) on R10's routed database; its route ended
+clean with no ``DRT-1231`` and its sign-off passed.

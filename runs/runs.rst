@@ -26,6 +26,9 @@ R08    a513217  Sign-off        -0.3      -0.3       -1.0      0         (2)    
 R08b   a513217  Sign-off (3)    +9.0      0.0        +5.2      0         -      12,748.4   r09_clean_signoff.rst
 R09    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r09_clean_signoff.rst
 R08c   a513217  ECO (5)         +10.4     -          +8.05     -         0      -          r09_clean_signoff.rst
+R10    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r10_clean_signoff.rst
+R10w   a513217  Sign-off (6)    +10.4     0.0        +6.8      0         0 (4)  12,751.8   r10_clean_signoff.rst
+R10h   a513217  GDS (7)         +9.0      0.0        +5.2      0         0      12,748.4   r10_clean_signoff.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -44,3 +47,10 @@ judged rules in its 101 windows.
 repair hold margin 8 ps): 46 hold buffers routed with no fault; figures
 of the swaps on its extraction, worst over the corners; not taken to the
 final stage.
+
+(6) The ECO's wire branch forced on R10's routed database with the trial
+settings of commit 41d2d6d (``ECO_FLOOR=20 ECO_REPAIR_HOLD_MARGIN=8``),
+then the rest of ``make signoff``: 46 hold buffers, sign-off passed.
+
+(7) The ECO, final stage and GDS of commit 41d2d6d with the trial settings
+empty, on R10's routed database: R10's layout again; sign-off not rerun.
