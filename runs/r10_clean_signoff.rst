@@ -88,6 +88,17 @@ integration-check  pass     worst port setup at SS 90.5 ps, hold at FF 21.8 ps
 fault case         pass     the check fails on ``res_tvalid`` moved west
 =================  =======  ==================================================
 
+Release
+-------
+
+``signoff run signoff/moira_sve.toml -D run=build/r10 --release`` ran
+once on R10's build from the project folder with the files of commit
+8e3917a, which carries this record, in 26 minutes (20:21 to 20:47). Its
+verdict, as printed::
+
+    SIGNOFF PASS moira_sve: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
 R10w: the ECO's wire branch, end to end
 =======================================
 
