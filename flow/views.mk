@@ -7,21 +7,23 @@ VIEWS       := $(RUN)/views
 INTEGRATION := $(RUN)/reports/integration
 STA         := sta -no_init -no_splash -exit -threads $(THREADS)
 
-# Modes of the sign-off configuration, the first being the main one
-VIEW_MODES := $(shell $(PYTHON) -c 'import tomllib; \
-    print(" ".join(mode["name"] for mode in tomllib.load(open("signoff/$(BLOCK).toml", "rb"))["mode"]))')
-VIEW_MAIN  := $(firstword $(VIEW_MODES))
+# Modes of the sign-off configuration, the first being the main one. An
+# ECO's run names its own configuration.
+VIEW_CONFIG ?= signoff/$(BLOCK).toml
+VIEW_MODES  := $(shell $(PYTHON) -c 'import tomllib; \
+    print(" ".join(mode["name"] for mode in tomllib.load(open("$(VIEW_CONFIG)", "rb"))["mode"]))')
+VIEW_MAIN   := $(firstword $(VIEW_MODES))
 
 # Corners of the sign-off. Where neither configuration lists one, it takes
 # the kit's SS, TT and FF.
 VIEW_CORNERS := $(shell $(PYTHON) -c 'import tomllib; \
-    files = [tomllib.load(open(name, "rb")) for name in ("signoff/$(BLOCK).toml", "signoff/$(BLOCK).limits.toml")]; \
+    files = [tomllib.load(open(name, "rb")) for name in ("$(VIEW_CONFIG)", "signoff/$(BLOCK).limits.toml")]; \
     print(" ".join([corner["name"] for file in files for corner in file.get("corner", [])] or ["SS", "TT", "FF"]))')
 
 # An unread configuration stops only the targets that need it
 ifneq ($(filter views integration-check integration-check-fault signoff,$(MAKECMDGOALS)),)
 ifeq ($(and $(VIEW_MODES),$(VIEW_CORNERS)),)
-$(error no modes or corners read from signoff/$(BLOCK).toml)
+$(error no modes or corners read from $(VIEW_CONFIG))
 endif
 endif
 
@@ -36,7 +38,8 @@ VIEW_FILES := $(VIEWS)/$(BLOCK).gds \
 
 # The views and both outcomes of the integration check join make signoff,
 # wherever this file is included
-signoff: PROJECT_CHECKS += views integration-check integration-check-fault
+VIEW_CHECKS := views integration-check integration-check-fault
+signoff: PROJECT_CHECKS += $(VIEW_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Views from the final database

@@ -21,6 +21,15 @@ fail() {
   exit 1
 }
 
+# SOURCE_ROOT names another tree of tb and tests, such as the patched copy
+# of an ECO, which is then read in place of the project's own
+if [ -n "${SOURCE_ROOT:-}" ]; then
+  out_dir=$(realpath -m "$out_dir")
+  layout=$(realpath -m "$layout")
+  chain_map=$(realpath -m "$chain_map")
+  cd "$SOURCE_ROOT" || fail "cannot enter SOURCE_ROOT $SOURCE_ROOT"
+fi
+
 # ----------------------------------------------------------------------------
 # Tools and inputs
 # ----------------------------------------------------------------------------

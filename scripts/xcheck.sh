@@ -18,6 +18,14 @@ fail() {
   exit 1
 }
 
+# SOURCE_ROOT names another tree of rtl, tb and tests, such as the patched
+# copy of an ECO, which is then read in place of the project's own. A
+# relative RTL folder is taken inside it.
+if [ -n "${SOURCE_ROOT:-}" ]; then
+  out_dir=$(realpath -m "$out_dir")
+  cd "$SOURCE_ROOT" || fail "cannot enter SOURCE_ROOT $SOURCE_ROOT"
+fi
+
 # ----------------------------------------------------------------------------
 # Tools and sources
 # ----------------------------------------------------------------------------
