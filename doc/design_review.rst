@@ -161,3 +161,89 @@ as in the testbench, and a run marked as planned does not exist yet.
        clock-to-output time and the output buffer.
      - The sign-off's timing after the clock tree. Not built yet at this
        stage.
+
+2 Review of ECO 1
+=================
+
+ECO 1 (specification, section 12) changes the function of the released
+design, so it was reviewed in the same way before it was built, by working
+cases of every kind through the change and the released design. The
+findings are listed in the following table. The runs that cover them are
+made on the patched sources and the ECO's layout, and a run marked as
+planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1-1
+     - The plan put MIN_FRAMES on an existing clock gate or clock leaf,
+       while each RW register of config_regs has a gate of its own.
+       On the gate of FEAT_CHANNELS, a write of 16 to FEAT_CHANNELS would
+       also load 16 into MIN_FRAMES, and on an ungated leaf MIN_FRAMES
+       would take the data of every write. Either layout differs from the
+       patched netlist, and equivalence fails.
+     - serious
+     - MIN_FRAMES has its own gate, ``u_min_frames_gate``, enabled by a
+       write of index 0x005 or the reset, as the other registers do. The
+       layout takes the gate and its flops as synthesis makes them, and
+       the gate is placed beside its flops and held to the clock tree's
+       build targets (specification, sections 12.2 and 12.3).
+     - equiv and rtl on the ECO's layout, the clock report on the ECO's
+       layout, and run 'registers', which writes FEAT_CHANNELS and
+       MIN_FRAMES in turn (planned).
+   * - E1-2
+     - The plan had no timing step after the patch. Release 1.2 closes
+       with 9.0 ps of setup and 5.2 ps of hold slack, and R08's ECO of 5
+       buffers and 29 rerouted nets moved neighbouring paths by up to
+       6 ps, so its final layout missed setup by 0.3 ps and hold by
+       1.0 ps (specification, section 11.2). The new scan hops had no hold
+       repair in shift mode.
+     - serious
+     - The ECO starts from release 1.2's final database. After the patch,
+       the release's own ECO stage runs on the patched extraction at SS,
+       TT and FF in both modes, with flavour swaps first and repair with
+       new cells where a miss remains (specification, section 12.3).
+     - The ECO's sign-off slack in func and shift, and the loop timing
+       report on the ECO's layout (planned).
+   * - E1-3
+     - Copying the fan-in cone of the accept bit of the decision beat
+       copies the whole 60-bit comparison of the decision, and copying
+       the cone of the read data copies the whole register read mux.
+       Goals for the cells added, moved and rerouted that rest on an
+       estimate rather than a count then fail.
+     - moderate
+     - SHORT is registered in feature_ingest and clears the accept bit
+       only at the result port register, and MIN_FRAMES is read through a
+       select of its own, so the copied cones end at existing nets of the
+       same function. The goals are set from a trial synthesis of the
+       patched RTL and a count of the copied cones (specification,
+       sections 12.2 and 12.5).
+     - The ECO's frozen figures against its goals (planned).
+   * - E1-4
+     - The released testbench probes index 0x005 as an unlisted address.
+       It writes 0xFFFFFFFF there and expects to read 0. After the ECO the
+       read returns 0x3FFF and MIN_FRAMES stays at 16,383, so every
+       utterance of run 'registers' is short and rejected.
+     - moderate
+     - The probe moves to another index that is not listed. MIN_FRAMES
+       joins the reset-value and unused-bit checks, and the cases write it
+       before they program the network.
+     - Runs 'registers' and 'short' of the patched testbench (planned).
+   * - E1-5
+     - The review expected the lock check to fail for a configuration
+       named moira_sve_eco1, since no locked limits file carries that
+       name.
+     - not a fault
+     - None needed. The lock check accepts a configuration of another
+       name that includes the locked limits file
+       (``signoff/moira_sve.limits.toml``), as a trial configuration of
+       that name showed. The ECO's own goals stay in its configuration,
+       which is not locked, and its sign-off results are kept under its
+       own name (specification, section 12.4).
+     - The lock check of the ECO's sign-off (planned).

@@ -13,6 +13,11 @@ vectors and their norms. This document defines what is seen at the ports
 and in the registers. It is the reference for the testbench and the
 reference model.
 
+This document describes ECO 1 (release 1.3), which adds a minimum
+utterance length to the released design, release 1.2. Each addition is
+marked as ECO 1 where it is described, and section 9 lists every
+difference from release 1.2.
+
 All multi-byte fields are little-endian. Byte k of a 64-bit beat occupies
 bits [8k+7:8k]. INT8 values are two's complement.
 
@@ -216,7 +221,8 @@ Beat   Content
 =====  =========================================================================
 0-15   Embedding. Byte k of beat w is embedding value 8w+k (INT8, 0 to 127)
 16     [31:0] dot product (signed), [53:32] squared norm of the embedding,
-       [59:56] speaker index, [63] accept, other bits zero. res_tlast is 1.
+       [59:56] speaker index, [62] SHORT (ECO 1), [63] accept, other bits
+       zero. res_tlast is 1.
 =====  =========================================================================
 
 Embedding beat w is sent when P tile w has been computed, so the packet is
@@ -229,6 +235,16 @@ squared norm of the embedding, and ``|v|^2`` the speaker's ``NORM``
 register. The norm
 register is used as written and is not checked against the vector.
 
+ECO 1 adds a minimum utterance length. SHORT is 1 when
+``N < MIN_FRAMES``, where N is the frame count of the utterance (section
+3.1), the N by which the pooled sums are divided for the mean. An
+utterance cut at the length limit (section 3.3) has N = 16,383.
+MIN_FRAMES is the value copied when the first beat of the utterance was
+accepted (section 7). When SHORT is 1, accept is 0, and the dot product,
+the squared norm and the speaker index are sent as before. When SHORT is
+0, accept follows the rule above. MIN_FRAMES = 0 gives the behaviour of
+release 1.2, because no utterance is then short.
+
 6 Registers
 ===========
 
@@ -237,7 +253,8 @@ register is used as written and is not checked against the vector.
 
 ``reg_addr`` is a register index. The registers are listed in the
 following table. Addresses not listed read as zero and ignore writes, and
-writes to read-only registers are ignored. All accesses are acknowledged.
+writes to read-only registers are ignored. Bits outside the listed fields
+of a register read as zero. All accesses are acknowledged.
 ``STATUS[0]`` rises when the first beat of an utterance is accepted and
 falls after the last beat of its result packet has been sent.
 
@@ -249,6 +266,8 @@ Index            Name              Access  Reset        Content
 0x002            ERROR             W1C     0            Sticky error bits (section 6.3)
 0x003            RESULTS           RO      0            [15:0] result packets sent, wraps
 0x004            FEAT_CHANNELS     RW      80           [8:0] channels per feature frame
+0x005            MIN_FRAMES        RW      0            [13:0] minimum frame count (ECO 1,
+                                                        section 5)
 0x010-0x015      LAYER_DESC        RW      table 6.2    L1 to L5, then P
 0x020-0x02F      THRESHOLD[s]      RW      0            [15:0] theta of speaker s, Q0.16
 0x030-0x03F      NORM[s]           RW      0            [21:0] squared norm of vector s
@@ -334,11 +353,14 @@ one address or resource.
 ===================================================  ======================================================
 Case                                                 Outcome
 ===================================================  ======================================================
-Descriptor or FEAT_CHANNELS write during an          The engine copies the descriptors when it accepts the
-utterance                                            first beat of an utterance. A write acknowledged
-                                                     before that beat applies to the utterance, a later one
-                                                     to the next. In the cycle where both meet, the order
-                                                     is free.
+Descriptor, FEAT_CHANNELS or MIN_FRAMES write        The engine copies the descriptors, FEAT_CHANNELS and
+during an utterance                                  MIN_FRAMES (ECO 1) when it accepts the first beat of
+                                                     an utterance. A write acknowledged before that beat
+                                                     applies to the utterance, a later one to the next. In
+                                                     the cycle where both meet, the order is free.
+MIN_FRAMES write in the cycle of a decision (ECO 1)  No effect on that decision, which uses the value
+                                                     copied at the first beat of its utterance. The write
+                                                     applies as stated in the row above.
 THRESHOLD or NORM write near scoring                 Both are read once, when the decision is computed. A
                                                      write that has been acknowledged applies.
 ENROLL write while scoring reads the vectors         The write waits and its acknowledge is delayed until
@@ -378,7 +400,7 @@ below, while the configuration domain keeps running.
 - Every core register returns to its reset value, and an utterance in
   flight is abandoned without a result packet. The memories are not
   cleared, so the enrolled vectors survive a core reset, while
-  ``THRESHOLD`` and ``NORM`` return to zero.
+  ``THRESHOLD``, ``NORM`` and ``MIN_FRAMES`` (ECO 1) return to zero.
 - The feature input discards beats until a start of utterance (3.3), and
   the weight loader expects L1 tile 0 (4.3).
 - Register accesses wait as stated in section 7.
@@ -391,3 +413,29 @@ synchronously, so it takes effect on the third rising cfg_clk edge. It must
 be held low for at least 8 cfg_clk cycles. It clears only the register port
 and its half of the handshake. The core keeps computing, and every core
 register keeps its value. ``reg_ack`` is 0 during the reset.
+
+9 Revisions
+===========
+
+ECO 1 (release 1.3) differs from release 1.2 in the items listed in the
+following table. Everything else at the ports and in the registers is
+unchanged, and there is no new port or clock.
+
+=========================  ===================================  ===================================
+Item                       Release 1.2                          ECO 1 (release 1.3)
+=========================  ===================================  ===================================
+Index 0x005                Not listed. Reads as zero and        MIN_FRAMES, RW, reset 0, [13:0]
+                           ignores writes                       minimum frame count (section 6.1)
+Result beat 16, bit [62]   Zero                                 SHORT, 1 when N < MIN_FRAMES
+                                                                (section 5)
+Result beat 16, bit [63]   Accept from the comparison of        As in release 1.2, but 0 when
+                           section 5                            SHORT is 1
+MIN_FRAMES sampling        --                                   Copied at the first beat of an
+                                                                utterance (section 7)
+Core reset                 THRESHOLD and NORM return to zero    MIN_FRAMES returns to zero as well
+                                                                (section 8.1)
+=========================  ===================================  ===================================
+
+While MIN_FRAMES is 0, its reset value, ECO 1 sends the result packets of
+release 1.2 exactly, and index 0x005 reads as zero as it did in release
+1.2.

@@ -50,6 +50,10 @@ The RTL is frozen at commit a513217. A later change to it needs a reason
 from a report, a review finding or a failing test, given in its commit and
 in its run record.
 
+Release 1.2 is signed off. ECO 1 adds a minimum utterance length to it as
+a functional change on its routed layout, with the frozen RTL left as it
+is (section 12).
+
 2 Number formats
 ================
 
@@ -143,6 +147,12 @@ utterance is accepted when both of the following hold:
 The dot product fits 22 signed bits and ``|e|^2`` fits 21 unsigned bits.
 Both sides of the comparison are formed exactly, in at most 60 bits.
 
+ECO 1 adds a minimum length. An utterance of N frames, with N the divisor
+of section 2.5, is short when ``N < MIN_FRAMES``. A short utterance is
+rejected and flagged by SHORT in the decision beat, and its dot product,
+norm and speaker are sent as for any other. MIN_FRAMES = 0 gives the
+decision of release 1.2.
+
 3 Units
 =======
 
@@ -196,6 +206,11 @@ domain as an active-high synchronous ``rst``. Only control state is reset.
 Datapath registers are not, and each valid bit that qualifies them is.
 Handshakes between units transfer when valid and ready are both 1, and no
 valid depends combinationally on its ready.
+
+In ECO 1, config_regs also holds MIN_FRAMES, feature_ingest copies it at
+the first beat of an utterance and compares the frame count with it,
+scoring_unit sends the result as SHORT in the decision beat, and
+result_stream clears the accept bit of a short decision (section 12.2).
 
 4 MAC schedule
 ==============
@@ -585,7 +600,9 @@ ahead of the synchronized level.
 In the core domain a write is performed in the first cycle of an access.
 A read is answered in the second cycle, because the register selected
 within each group of the register map is registered before one group is
-selected for the read data.
+selected for the read data. In ECO 1, MIN_FRAMES has a registered select
+of its own beside those of the groups, so its read takes the same two
+cycles.
 
 7.2 Modes
 ---------
@@ -610,8 +627,8 @@ A reset of one domain leaves the other running. Its effects at the ports
 and registers are given in the interface specification, section 8. While
 the core domain is in reset, no stream accepts or offers a beat, and
 register accesses wait until the reset ends. The SRAMs are not reset. The
-enrolled vectors therefore survive a core reset, while the thresholds and
-norms return to zero.
+enrolled vectors therefore survive a core reset, while the thresholds, the
+norms and, in ECO 1, MIN_FRAMES return to zero.
 
 Each domain's synchronized reset is ORed into the enable of each clock
 gate in that domain, so that gated registers see the reset. The reset
@@ -1122,3 +1139,156 @@ R10w   13 swaps, then (forced) 46 hold    0.0 to +10.4     +3.9 to +6.8    35
 R10w forced the second branch with the trial settings above (floor
 20 ps, repair hold margin 8 ps) on R10's routed database; its route ended
 clean with no ``DRT-1231`` and its sign-off passed.
+
+12 ECO 1 (minimum utterance length)
+===================================
+
+An utterance of a few frames gives a standard deviation near zero in every
+channel, and exactly zero at N = 1, so its embedding rests on the means
+alone and its decision is not meaningful. ECO 1 therefore adds a
+minimum frame count, the register MIN_FRAMES, below which the decision is
+a reject and is flagged by SHORT. What it changes at the ports and
+registers is given in the interface specification, sections 5, 6.1, 7,
+8.1 and 9. Ports, clocks and constraints are unchanged, and the ECO adds
+no timing exception.
+
+12.1 Sources and build
+----------------------
+
+The frozen RTL and the flow scripts stay as released, so that ``make``
+still rebuilds the database of release 1.2. The changes to the RTL, the
+reference model, the testbench and the test cases are one patch in
+``eco/``, which make applies to a copy of the sources. The ECO works on
+that copy and starts from release 1.2's final database, which already
+holds the 13 flavour swaps of the release's own ECO stage (section 11.2).
+``make signoff`` builds and signs off both the released design and the
+ECO.
+
+12.2 RTL change
+---------------
+
+The parts of the RTL change are listed in the following table, each with
+the reason for its place. The top, moira_sve, only connects the new
+signals.
+
+==============  ========================================  ========================================
+Module          Change                                    Reason for the place
+==============  ========================================  ========================================
+config_regs     ``min_frames``, 14 flops on a clock gate  Each RW register of config_regs has a
+                of their own, ``u_min_frames_gate``,      gate of its own with the reset ORed
+                enabled by a write of index 0x005 or by   into the enable (section 7.3), and the
+                the reset                                 new register follows that pattern
+config_regs     ``read_min_frames``, a registered select  The read mux of indices 0x000 to 0x00F
+                of index 0x005 on the existing read       stays as released, so the layout ECO
+                gate, whose term joins the OR of the      reuses it and does not copy it
+                group selects into ``access_rdata``
+feature_ingest  ``utterance_min_frames``, a copy of       The same sampling as the channel count
+                MIN_FRAMES loaded when the first beat of  and the speaker, which this unit copies
+                an utterance is accepted (``opening``)    at that beat
+feature_ingest  ``utterance_short``, registered every     The frame count is kept here. The
+                cycle as ``utterance_frames <             14-bit comparison settles long before
+                utterance_min_frames``                    the decision, which follows the
+                                                          statistics pass, P and scoring
+scoring_unit    ``utterance_short`` at bit 62 of the      The bit was zero, and the comparison
+                decision beat                             that forms accept stays as released
+result_stream   Bit 63 of the port register               The mask's fan-in is bit 62 and the
+                ``res_tdata`` cleared when the beat is    last-beat flag, so the 60-bit comparison
+                the last of its packet and its bit 62 is  behind accept is reused and not copied
+                set, on the beat and on the skid path
+==============  ========================================  ========================================
+
+None of the change lies on the 41 accumulator loops. The new registers are
+``min_frames`` and ``utterance_min_frames`` (14 bits each),
+``read_min_frames`` and ``utterance_short``, and the new clock-tree cell
+is ``u_min_frames_gate``. The registers whose fan-in changes are bit 62 of
+the beat register in scoring_unit, bit 63 of the port register in
+result_stream and bits [13:0] of the read data register ``cross_rdata``
+in reg_bridge.
+
+12.3 Layout ECO
+---------------
+
+The ECO script (``eco/eco1.tcl`` with ``eco/functional_patch.py``)
+changes release 1.2's final database in the following steps:
+
+1. The patched RTL is synthesized with the frozen synthesis script
+   (``flow/lib/synth.tcl``) and its settings.
+2. The registers of the patched netlist are matched with those of the
+   database by name, with the type suffix that synthesis appends left
+   aside. Yosys's memory passes pack the requantizer's 40 bank values of
+   32 bits into other words in the patched run (5 of 256 bits), which
+   renames 1,280 flops, and one flop has no name in either run. Flops that
+   find no partner by name, or whose data function differs from that of
+   their namesake, are paired by function: a class of flops splits by the
+   signature of its data pin and by its clock until no class splits, and
+   a class of equal size on both sides is paired in name order. Clock
+   gate copies that the release's tree made (``u_icg_1`` and on) stand for
+   the netlist's gate.
+3. Both netlists are simulated on 4,096 random patterns with registers,
+   ports and macro outputs as inputs. An endpoint (a data pin of a flop,
+   a gate's enable, a macro input or an output port) is changed where its
+   signature differs, and new where its register has no partner.
+4. The fan-in cone of each new and changed endpoint is copied into the
+   database down to existing nets of the same function. A net is reused
+   only where both cones have the same leaves, at most 16 of them, and the
+   same exhaustive truth table, since equal signatures alone can hide a
+   nearly constant difference. A reused gate output must lie within 25 um
+   of the new logic, so that no released path is loaded with a long wire;
+   beyond that the driver is copied, down to register outputs, of which
+   the nearest buffered copy is taken.
+5. Cells that no longer drive anything are removed.
+6. The new cells are placed at the mean place of the cells on their nets,
+   then legalized in free sites with every released cell locked. The new
+   clock gate is placed beside its 14 flops, and its clock input joins the
+   nearest net that feeds the clock input of a released gate, so that its
+   branch has their insertion delay. Each new flop joins the nearest leaf
+   of its own clock, ungated or behind its released gate.
+7. The new scan flops are stitched into the core chain nearest them,
+   ahead of the nearest chain flop that no synchronizer stage precedes,
+   and the chain map of section 7.4 is written again.
+8. Setup is repaired on placement estimates with every released cell
+   held, so that only new cells are resized.
+9. The touched nets, those of the cells beside a new cell included, lose
+   their wires and are routed incrementally.
+10. The release's own ECO stage (section 11.2) closes timing on the
+    patched database's extraction, at SS, TT and FF, so that the new scan
+    hops get hold repair. Flavour swaps come first, then repair with new
+    cells where a miss remains.
+11. The release's final stage fills and extracts the database, and the
+    GDS is written.
+
+The registers paired by function and the equal-signature endpoints rest
+on random simulation, and the reused nets on the truth tables. The
+sign-off's equivalence check proves the ECO's netlist against the
+synthesized patched netlist, register by register.
+
+Pins, outline, macros, power grid and the clock trunk stay as released.
+The project's own checks run on the ECO's layout as they do on the
+release's: the scan shift simulation through every chain of the patched
+netlist, the four-state check, the loop, clock, Vt and outline reports,
+the hand-off views and the integration check.
+
+12.4 Sign-off configuration
+---------------------------
+
+The ECO has its own sign-off configuration, ``signoff/moira_sve_eco1.toml``.
+It includes the same locked limits file, ``signoff/moira_sve.limits.toml``,
+and keeps the modes and constraints of the release. Its ``[frozen]`` table
+starts at release 1.2's final database. It keeps the ports, pins, pin
+order and outline, and the placement and clock tree with the new and
+removed cells listed under ``except``. Its own goals bound the cells
+added, the cells moved and the nets rerouted.
+
+12.5 Goal derivation
+--------------------
+
+The bounds are set from a trial count of the ECO with a margin, as listed
+in the following table.
+
+=============  ===========  ======  =====
+Figure         Trial count  Margin  Bound
+=============  ===========  ======  =====
+cells_added    TBD          TBD     TBD
+cells_moved    TBD          TBD     TBD
+nets_rerouted  TBD          TBD     TBD
+=============  ===========  ======  =====
