@@ -271,8 +271,11 @@ foreach inst $added {
     }
 }
 
-# Cells beside a new one lose their wires too: a new neighbour changes
-# their pin access
+# The signal nets of the cells beside a new one lose their wires too: a
+# new neighbour changes their pin access. Their clock nets keep theirs:
+# in R11's first patch those reached the clock trunk, whose nets carry
+# the double-spacing rule across the die, and their reroute left 321
+# markers that 64 iterations did not clear.
 set reach [expr {round(0.5 * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -290,7 +293,7 @@ foreach inst $added {
             incr neighbours
             foreach iterm [$other getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
                     dict set touched [$net getName] $net
                 }
             }
@@ -301,6 +304,14 @@ foreach inst $added {
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
+
+set clock_nets {}
+dict for {name net} $touched {
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
+        lappend clock_nets $name
+    }
+}
+utl::info FLW 1013 "clock or rule nets to reroute: [llength $clock_nets] ([join $clock_nets {, }])"
 
 set unrouted 0
 dict for {name net} $touched {
@@ -338,8 +349,9 @@ while {1} {
         lassign $entry x0 x1 other
         if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
             foreach iterm [$other getITerms] {
-                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-                    lappend nets [$iterm getNet]
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+                    lappend nets $net
                 }
             }
         }
