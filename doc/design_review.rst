@@ -166,8 +166,8 @@ as in the testbench, and a run marked as planned does not exist yet.
 =================
 
 ECO 1 (specification, section 12) changes the function of the released
-design, so it was reviewed in the same way before it was built, by working
-cases of every kind through the change and the released design. The
+design, so its plan had the same review before it was built: concrete
+cases were worked through the change and the released design. The
 findings are listed in the following table. The runs that cover them are
 made on the patched sources and the ECO's layout, and a run marked as
 planned does not exist yet.
@@ -196,7 +196,7 @@ planned does not exist yet.
        build targets (specification, sections 12.2 and 12.3).
      - equiv and rtl on the ECO's layout, the clock report on the ECO's
        layout, and run 'registers', which writes FEAT_CHANNELS and
-       MIN_FRAMES in turn (planned).
+       MIN_FRAMES in turn with read-backs of both.
    * - E1-2
      - The plan had no timing step after the patch. Release 1.2 closes
        with 9.0 ps of setup and 5.2 ps of hold slack, and R08's ECO of 5
@@ -234,7 +234,12 @@ planned does not exist yet.
      - The probe moves to another index that is not listed. MIN_FRAMES
        joins the reset-value and unused-bit checks, and the cases write it
        before they program the network.
-     - Runs 'registers' and 'short' of the patched testbench (planned).
+     - Runs 'registers' and 'short' of the patched testbench. The
+       registers run probes index 0x006 and the free indices one bit away
+       from 0x005, and checks MIN_FRAMES's reset value and unused bits;
+       the short case writes MIN_FRAMES = 25 before the network. The
+       release's RTL fails the registers run on the patched bench
+       (MIN_FRAMES reads 0 after a write).
    * - E1-5
      - The review expected the lock check to fail for a configuration
        named moira_sve_eco1, since no locked limits file carries that
@@ -242,8 +247,9 @@ planned does not exist yet.
      - not a fault
      - None needed. The lock check accepts a configuration of another
        name that includes the locked limits file
-       (``signoff/moira_sve.limits.toml``), as a trial configuration of
-       that name showed. The ECO's own goals stay in its configuration,
+       (``signoff/moira_sve.limits.toml``): ``signoff run
+       signoff/moira_sve_eco1.toml --only lock`` passes 1 of 1 items in
+       this project folder. The ECO's own goals stay in its configuration,
        which is not locked, and its sign-off results are kept under its
        own name (specification, section 12.4).
-     - The lock check of the ECO's sign-off (planned).
+     - The lock check of the ECO's sign-off, which CI also runs.

@@ -378,3 +378,33 @@ Lane farthest from the clk pin             channel 4, frame 1, at 247.7 um
 Insertion delay at its 50 flops            267.1 to 272.2 ps, late arrivals with
                                            the SDC's 5% derate
 =========================================  ========================================
+
+12 ECO 1
+========
+
+ECO 1 (specification, section 12) changes the function of the macro and
+leaves its boundary as released. What changes for the chip is listed in
+the following table.
+
+=======================  ===================================================
+Item                     Change
+=======================  ===================================================
+Register map             MIN_FRAMES at index 0x005, RW, reset 0, [13:0]
+                         (interface specification, section 6.1)
+Decision beat            Bit 62 is SHORT, and bit 63 (accept) is 0 when
+                         SHORT is 1 (interface specification, section 5)
+Software                 MIN_FRAMES = 0 keeps release 1.2's behaviour; a
+                         value written before an utterance's first beat
+                         applies to that utterance
+Ports, pins and clocks   Unchanged: no new port, the LEF's pins, layers and
+                         outline are release 1.2's, and the constraints are
+                         the same
+Timing views             Issued again from the ECO's layout, since the new
+                         logic sits behind the register and result ports
+Netlist and GDS          Issued again: 30 new scan flops join the core
+                         chains, so the chain lengths of section 8 grow
+=======================  ===================================================
+
+The ECO's layout is not signed off yet, so its views are not handed over;
+the figures of sections 4, 5 and 9 to 11 stay those of release 1.2 until
+they are.

@@ -1248,8 +1248,11 @@ changes release 1.2's final database in the following steps:
    and the chain map of section 7.4 is written again.
 8. Setup is repaired on placement estimates with every released cell
    held, so that only new cells are resized.
-9. The touched nets, those of the cells beside a new cell included, lose
-   their wires and are routed incrementally.
+9. The nets of the new cells and of the pins that the patch moved lose
+   their wires and are routed incrementally, with the signal nets of the
+   cells beside a new cell, whose pin access a new neighbour changes.
+   The clock nets of those neighbours keep their wires, since the clock
+   trunk's nets carry a double-spacing rule across the die (run R11).
 10. The release's own ECO stage (section 11.2) closes timing on the
     patched database's extraction, at SS, TT and FF, so that the new scan
     hops get hold repair. Flavour swaps come first, then repair with new
@@ -1282,13 +1285,20 @@ added, the cells moved and the nets rerouted.
 12.5 Goal derivation
 --------------------
 
-The bounds are set from a trial count of the ECO with a margin, as listed
-in the following table.
+The ECO's goals bound the frozen check's figures (cells added, removed
+and moved, nets rerouted) from a count of the ECO's own run with a margin
+for the repair that the release's ECO stage adds. The patch itself is
+counted in the following table, from the first two runs on R11's
+database; the repair's share and the routed counts are not measured yet,
+so the bounds are not set and the ECO is not signed off.
 
-=============  ===========  ======  =====
-Figure         Trial count  Margin  Bound
-=============  ===========  ======  =====
-cells_added    TBD          TBD     TBD
-cells_moved    TBD          TBD     TBD
-nets_rerouted  TBD          TBD     TBD
-=============  ===========  ======  =====
+==============================  ========  ========================================
+Item                            Count     Source
+==============================  ========  ========================================
+Endpoints changed               16        ``reports/eco1_patch.txt``
+New registers and gates         31        30 scan flops and ``u_min_frames_gate``
+Cells added by the patch        189       158 of them copied logic
+Cells removed                   94        the dead part of the old cones
+Nets unrouted for the patch     895       of 1,084 nets of the new cells and of
+                                          the 406 cells beside them
+==============================  ========  ========================================

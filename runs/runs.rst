@@ -29,6 +29,8 @@ R08c   a513217  ECO (5)         +10.4     -          +8.05     -         0      
 R10    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r10_clean_signoff.rst
 R10w   a513217  Sign-off (6)    +10.4     0.0        +6.8      0         0 (4)  12,751.8   r10_clean_signoff.rst
 R10h   a513217  GDS (7)         +9.0      0.0        +5.2      0         0      12,748.4   r10_clean_signoff.rst
+R11    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r11_eco1.rst
+R11e   ECO 1    ECO route (8)   -         -          -         -         321    -          r11_eco1.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -54,3 +56,8 @@ then the rest of ``make signoff``: 46 hold buffers, sign-off passed.
 
 (7) The ECO, final stage and GDS of commit 41d2d6d with the trial settings
 empty, on R10's routed database: R10's layout again; sign-off not rerun.
+
+(8) ECO 1's first layout attempt on R11's final database (commit
+79fa27c): 189 cells added and 94 removed; its incremental route ended
+with 321 markers along clock trunk nets that it had unrouted. The RTL
+column names the patch of ``eco/moira_sve_eco1.patch`` on a513217.
