@@ -81,6 +81,40 @@ cell is clocked from them. Commit b7e2c22 keeps the clock nets and the
 nets with a rule of a new cell's neighbours routed; the patch's own nets
 are unrouted as before.
 
+3 ECO 1: the second attempt
+===========================
+
+The second attempt (commit b7e2c22, 03:47 to 05:08) kept the neighbours'
+clock nets routed: the patch rerouted 6 clock nets, its own (the new
+gate's output, ``read_clk``, the gate-tap leaf that feeds the new gate
+and three flop leaves), and 895 of 1,084 nets in all. Detailed routing
+met ``DRT-1231`` on ``scale1[23]``'s scan input again in its third
+iteration, started again with that pin's nets unrouted, and then ran 64
+iterations at 330 markers::
+
+    [INFO DRT-0199]   Number of violations = 330.
+    [ERROR FLW-1010] 330 routing markers remain after the patch
+
+The markers are of the same kinds and places as in the first attempt,
+along ``clknet_0_clock_gate_tap_*`` against the rails, although those
+nets kept their wires this time. The nets most often named besides the
+rails are scan-enable tree nets of 45 to 66 pins that the patch gave new
+scan-enable loads (``net11798``, ``net11799``, ``net11744``, 6 to 8 new
+pins each) and so unrouted whole, and nets beside them. The first
+attempt's diagnosis was therefore incomplete: the reroute of large
+existing nets that gain a pin, not of the neighbours' clock nets, leaves
+the markers, and ``scale1[23]`` lies on one of those trees' routes, far
+from the patch. ``scale1[23]/SI`` is driven by a hold buffer and is not
+touched by the patch, which agrees with the router ripping up an
+untouched net beside a rerouted one whose pin access it had not computed.
+
+Not yet done, and the next steps: route the new pins of a large net
+without destroying its existing wire (or drive the new loads from a new
+buffer on a short stub), take the scan enable of the new flops from the
+nearest chain flop's own buffer, and then run the release's ECO stage,
+the final stage and the sign-off on the ECO's layout. No sign-off of the
+ECO has run, so ECO 1 is not signed off and release 1.3 is not made.
+
 4 Pooling loop in trial R10w
 ============================
 

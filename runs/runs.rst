@@ -31,6 +31,7 @@ R10w   a513217  Sign-off (6)    +10.4     0.0        +6.8      0         0 (4)  
 R10h   a513217  GDS (7)         +9.0      0.0        +5.2      0         0      12,748.4   r10_clean_signoff.rst
 R11    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r11_eco1.rst
 R11e   ECO 1    ECO route (8)   -         -          -         -         321    -          r11_eco1.rst
+R11f   ECO 1    ECO route (9)   -         -          -         -         330    -          r11_eco1.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -61,3 +62,8 @@ empty, on R10's routed database: R10's layout again; sign-off not rerun.
 79fa27c): 189 cells added and 94 removed; its incremental route ended
 with 321 markers along clock trunk nets that it had unrouted. The RTL
 column names the patch of ``eco/moira_sve_eco1.patch`` on a513217.
+
+(9) ECO 1's second layout attempt (commit b7e2c22), with the clock nets
+beside the new cells kept routed: 330 markers, of the same kinds and
+places; the large scan-enable nets that gained new pins were rerouted
+whole.
