@@ -1251,8 +1251,9 @@ changes release 1.2's final database in the following steps:
 9. The nets of the new cells and of the pins that the patch moved lose
    their wires and are routed incrementally, with the signal nets of the
    cells beside a new cell, whose pin access a new neighbour changes.
-   The clock nets of those neighbours keep their wires, since the clock
-   trunk's nets carry a double-spacing rule across the die (run R11).
+   The clock nets of those neighbours keep their wires, so that no clock
+   trunk net is rerouted for a neighbour. Two attempts of this step on
+   R11's database have not yet ended clean (run R11).
 10. The release's own ECO stage (section 11.2) closes timing on the
     patched database's extraction, at SS, TT and FF, so that the new scan
     hops get hold repair. Flavour swaps come first, then repair with new

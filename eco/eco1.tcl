@@ -272,10 +272,9 @@ foreach inst $added {
 }
 
 # The signal nets of the cells beside a new one lose their wires too: a
-# new neighbour changes their pin access. Their clock nets keep theirs:
-# in R11's first patch those reached the clock trunk, whose nets carry
-# the double-spacing rule across the die, and their reroute left 321
-# markers that 64 iterations did not clear.
+# new neighbour changes their pin access. Their clock nets keep theirs,
+# so that no clock trunk net, whose double-spacing rule runs across the
+# die, is rerouted for a neighbour.
 set reach [expr {round(0.5 * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
