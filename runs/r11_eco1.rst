@@ -100,7 +100,8 @@ along ``clknet_0_clock_gate_tap_*`` against the rails, although those
 nets kept their wires this time. The nets most often named besides the
 rails are scan-enable tree nets of 45 to 66 pins that the patch gave new
 scan-enable loads (``net11798``, ``net11799``, ``net11744``, 6 to 8 new
-pins each) and so unrouted whole, and nets beside them. The first
+pins each) and so unrouted whole, and nets beside them. In all, 155 existing nets gained pins from the patch, 19 of them with 20
+or more pins (705 pins together), and each lost its whole wire. The first
 attempt's diagnosis was therefore incomplete: the reroute of large
 existing nets that gain a pin, not of the neighbours' clock nets, leaves
 the markers, and ``scale1[23]`` lies on one of those trees' routes, far
