@@ -301,6 +301,109 @@ foreach inst $added {
 }
 
 # ----------------------------------------------------------------------------
+# Wires over the new cells
+# ----------------------------------------------------------------------------
+
+# A released wire on M1 or M2, or a V1 or V2, that runs over a new cell or
+# its padding blocks the cell's pins and draws shorts against its shapes.
+# On the second layout attempt 30 of the 330 remaining markers were such
+# wires of untouched nets against new registers, which the router left
+# as they were; those nets lose their wires before the route.
+set low_layers {M1 M2}
+set low_vias   {M1 M2}
+set bin_size   [expr {5 * $dbu}]
+
+# Boxes by bins of 5 um, for a quick search over every wire shape
+proc bin_boxes {boxes bin_size} {
+    set bins [dict create]
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        for {set bx [expr {$x0 / $bin_size}]} {$bx <= $x1 / $bin_size} {incr bx} {
+            for {set by [expr {$y0 / $bin_size}]} {$by <= $y1 / $bin_size} {incr by} {
+                dict lappend bins $bx,$by $box
+            }
+        }
+    }
+    return $bins
+}
+
+# Signal and clock nets with a wire shape on the low layers that overlaps
+# one of the boxes
+proc nets_over {boxes} {
+    upvar #0 low_layers low_layers low_vias low_vias bin_size bin_size
+    set bins  [bin_boxes $boxes $bin_size]
+    set found [dict create]
+    set path  [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        set itr [odb::dbWirePathItr]
+        $itr begin $wire
+        set hit 0
+        while {!$hit && [$itr getNextPath $path]} {
+            while {!$hit && [$itr getNextShape $shape]} {
+                set item [$shape cget -shape]
+                if {[$item isVia]} {
+                    set via [$item getTechVia]
+                    if {$via eq "NULL" || [[$via getBottomLayer] getName] ni $low_vias} {
+                        continue
+                    }
+                } elseif {[[$shape cget -layer] getName] ni $low_layers} {
+                    continue
+                }
+                set rect [$item getBox]
+                set x0 [$rect xMin]
+                set y0 [$rect yMin]
+                set x1 [$rect xMax]
+                set y1 [$rect yMax]
+                for {set bx [expr {$x0 / $bin_size}]} {!$hit && $bx <= $x1 / $bin_size} {incr bx} {
+                    for {set by [expr {$y0 / $bin_size}]} {!$hit && $by <= $y1 / $bin_size} {incr by} {
+                        if {![dict exists $bins $bx,$by]} {
+                            continue
+                        }
+                        foreach box [dict get $bins $bx,$by] {
+                            lassign $box bx0 by0 bx1 by1
+                            if {$x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set found [$net getName] $net
+        }
+    }
+    return $found
+}
+
+# Each new cell with its padding of one site and a spacing beyond
+set bloat [expr {round(0.1 * $dbu)}]
+set cell_boxes {}
+foreach inst $added {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+}
+set over [nets_over $cell_boxes]
+set over_new 0
+dict for {name net} $over {
+    if {![dict exists $touched $name]} {
+        dict set touched $name $net
+        incr over_new
+    }
+}
+utl::info FLW 1014 "wires over the new cells: [dict size $over] nets, $over_new of them not yet counted"
+
+# ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
@@ -313,61 +416,114 @@ dict for {name net} $touched {
 utl::info FLW 1013 "clock or rule nets to reroute: [llength $clock_nets] ([join $clock_nets {, }])"
 
 set unrouted 0
+set rerouted [dict create]
 dict for {name net} $touched {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        dict set rerouted $name 1
         incr unrouted
     }
 }
 global_route -end_incremental
-utl::info FLW 1008 "route: [dict size $touched] nets changed or beside a new cell ($neighbours neighbours), $unrouted unrouted"
+utl::info FLW 1008 "route: [dict size $touched] nets changed or beside or under a new cell ($neighbours neighbours), $unrouted unrouted"
 
-# A pin without an access point (DRT-1231) has its net and its neighbours'
-# nets unrouted, and the route is run again, up to three times
+# Nets named by the router's markers, and every net with a low wire in a
+# marker's box, from the report that the route wrote
+proc marker_nets {report} {
+    upvar #0 dbu dbu
+    set block  [ord::get_db_block]
+    set text   [read [set channel [open $report]]]
+    close $channel
+    set nets   [dict create]
+    set boxes  {}
+    set count  0
+    set margin [expr {round(0.1 * $dbu)}]
+    foreach {- srcs x0 y0 x1 y1} [regexp -all -inline \
+        {srcs:([^\n]*)\n\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\)} $text] {
+        incr count
+        lappend boxes [list [expr {round($x0 * $dbu) - $margin}] [expr {round($y0 * $dbu) - $margin}] \
+            [expr {round($x1 * $dbu) + $margin}] [expr {round($y1 * $dbu) + $margin}]]
+        foreach src $srcs {
+            if {[regexp {^net:(.+)$} $src -> name]} {
+                set net [$block findNet $name]
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                    dict set nets $name $net
+                }
+            }
+        }
+    }
+    if {$count == 0 || $count != [regexp -all {violation type:} $text]} {
+        utl::error FLW 1015 "$report: [regexp -all {violation type:} $text] markers, $count read"
+    }
+    return [dict merge $nets [nets_over $boxes]]
+}
+
+# The route runs up to four times. A pin without an access point
+# (DRT-1231) has its net and its neighbours' nets unrouted. Markers that
+# the router leaves have every net they name, and every net with a low
+# wire in their boxes, unrouted and routed afresh: on the second layout
+# attempt the router's own iterations stopped at 330 markers and did no
+# more work for 60 iterations.
+set report $run_dir/reports/eco1_route_drc.rpt
 set attempt 0
 while {1} {
     incr attempt
     utl::teeStringBegin
     set failed [catch {
         detailed_route \
-            -output_drc $run_dir/reports/eco1_route_drc.rpt \
+            -output_drc $report \
             -save_guide_updates \
             -verbose 1
     } message]
     set log [utl::teeStringEnd]
-    if {!$failed} {
-        break
-    }
-    if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-        error $message
-    }
-    set inst [$block findInst $inst_name]
-    set box  [$inst getBBox]
-    set nets [list [[$inst findITerm $pin_name] getNet]]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
-                    lappend nets $net
+    if {$failed} {
+        if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+            error $message
+        }
+        set inst [$block findInst $inst_name]
+        set box  [$inst getBBox]
+        set nets [list [[$inst findITerm $pin_name] getNet]]
+        foreach entry [dict get $rows [$box yMin]] {
+            lassign $entry x0 x1 other
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                foreach iterm [$other getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
+                        lappend nets $net
+                    }
                 }
             }
         }
+        foreach net [lsort -unique $nets] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+                dict set rerouted [$net getName] 1
+            }
+        }
+        utl::warn FLW 1009 "detailed route attempt $attempt: $inst_name/$pin_name had no access point"
+        continue
     }
-    foreach net [lsort -unique $nets] {
+    set markers [detailed_route_num_drvs]
+    if {$markers == 0} {
+        break
+    }
+    if {$attempt > 3} {
+        write_db $run_dir/eco1_markers.odb
+        utl::error FLW 1010 "$markers routing markers remain after the patch, see $report"
+    }
+    file copy -force $report $run_dir/reports/eco1_route_drc_$attempt.rpt
+    set again 0
+    dict for {name net} [marker_nets $report] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            dict set rerouted $name 1
+            incr again
         }
     }
-    utl::warn FLW 1009 "detailed route attempt $attempt: $inst_name/$pin_name had no access point"
+    utl::warn FLW 1016 "detailed route attempt $attempt: $markers markers, $again nets around them unrouted"
 }
+utl::info FLW 1017 "route: [dict size $rerouted] released or new nets routed again in $attempt attempts"
 
-set markers [detailed_route_num_drvs]
-if {$markers > 0} {
-    write_db $run_dir/eco1_markers.odb
-    utl::error FLW 1010 "$markers routing markers remain after the patch, see $run_dir/reports/eco1_route_drc.rpt"
-}
 set antenna_nets [check_antennas -report_file $run_dir/reports/eco1_antenna.rpt]
 if {$antenna_nets > 0} {
     utl::error FLW 1011 "$antenna_nets nets break the antenna rules after the patch"
