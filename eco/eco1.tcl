@@ -271,10 +271,7 @@ foreach inst $added {
     }
 }
 
-# The signal nets of the cells beside a new one lose their wires too: a
-# new neighbour changes their pin access. Their clock nets keep theirs,
-# so that no clock trunk net, whose double-spacing rule runs across the
-# die, is rerouted for a neighbour.
+# Rows of cells, for the nets around a pin without an access point
 set reach [expr {round(0.5 * $dbu)}]
 set rows [dict create]
 foreach inst [$block getInsts] {
@@ -283,32 +280,13 @@ foreach inst [$block getInsts] {
         dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
 }
-set neighbours 0
-foreach inst $added {
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-        lassign $entry x0 x1 other
-        if {$other ne $inst && $x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-            incr neighbours
-            foreach iterm [$other getITerms] {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && [$net getNonDefaultRule] eq "NULL"} {
-                    dict set touched [$net getName] $net
-                }
-            }
-        }
-    }
-}
 
 # ----------------------------------------------------------------------------
-# Wires over the new cells
+# Low wires in a box
 # ----------------------------------------------------------------------------
 
-# A released wire on M1 or M2, or a V1 or V2, that runs over a new cell or
-# its padding blocks the cell's pins and draws shorts against its shapes.
-# On the second layout attempt 30 of the 330 remaining markers were such
-# wires of untouched nets against new registers, which the router left
-# as they were; those nets lose their wires before the route.
+# Wires on M1 and M2, and V1 and V2, are the ones that block a pin or meet
+# a cell's shapes
 set low_layers {M1 M2}
 set low_vias   {M1 M2}
 set bin_size   [expr {5 * $dbu}]
@@ -385,47 +363,31 @@ proc nets_over {boxes} {
     return $found
 }
 
-# Each new cell with its padding of one site and a spacing beyond
-set bloat [expr {round(0.1 * $dbu)}]
-set cell_boxes {}
-foreach inst $added {
-    set box [$inst getBBox]
-    lappend cell_boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
-}
-set over [nets_over $cell_boxes]
-set over_new 0
-dict for {name net} $over {
-    if {![dict exists $touched $name]} {
-        dict set touched $name $net
-        incr over_new
-    }
-}
-utl::info FLW 1014 "wires over the new cells: [dict size $over] nets, $over_new of them not yet counted"
-
 # ----------------------------------------------------------------------------
 # Route
 # ----------------------------------------------------------------------------
 
-set clock_nets {}
-dict for {name net} $touched {
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL"} {
-        lappend clock_nets $name
-    }
-}
-utl::info FLW 1013 "clock or rule nets to reroute: [llength $clock_nets] ([join $clock_nets {, }])"
-
+# Every wire is destroyed and the block is routed again on its global
+# routes: the released guides for the nets that the patch left alone, new
+# ones for the nets that it changed. Three attempts on R11's database
+# routed only the patch's nets, their neighbours' and those with wires
+# over a new cell (895 to 1,130 nets). Each ended at 312 to 330 markers,
+# and a fresh route of every net that the 312 named gave the same 312
+# back. A route of the released database itself, unpatched, with one
+# small net unrouted, left 82 of them: spacing between the clock trunk's
+# rule nets and the rails at the trunk's sinks, which the release's own
+# route from its guides did not leave. So the route starts from guides
+# alone, as the release's did.
 set unrouted 0
-set rerouted [dict create]
-dict for {name net} $touched {
-    if {[$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
-        dict set rerouted $name 1
         incr unrouted
     }
 }
 global_route -end_incremental
-utl::info FLW 1008 "route: [dict size $touched] nets changed or beside or under a new cell ($neighbours neighbours), $unrouted unrouted"
+utl::info FLW 1008 "route: [dict size $touched] nets changed by the patch, every wire destroyed ($unrouted nets)"
+set rerouted [dict create]
 
 # Nets named by the router's markers, and every net with a low wire in a
 # marker's box, from the report that the route wrote
@@ -461,9 +423,7 @@ proc marker_nets {report} {
 # The route runs up to four times. A pin without an access point
 # (DRT-1231) has its net and its neighbours' nets unrouted. Markers that
 # the router leaves have every net they name, and every net with a low
-# wire in their boxes, unrouted and routed afresh: on the second layout
-# attempt the router's own iterations stopped at 330 markers and did no
-# more work for 60 iterations.
+# wire in their boxes, unrouted and routed again.
 set report $run_dir/reports/eco1_route_drc.rpt
 set attempt 0
 while {1} {
@@ -522,7 +482,7 @@ while {1} {
     }
     utl::warn FLW 1016 "detailed route attempt $attempt: $markers markers, $again nets around them unrouted"
 }
-utl::info FLW 1017 "route: [dict size $rerouted] released or new nets routed again in $attempt attempts"
+utl::info FLW 1017 "route: $attempt attempts, [dict size $rerouted] nets unrouted again after the first"
 
 set antenna_nets [check_antennas -report_file $run_dir/reports/eco1_antenna.rpt]
 if {$antenna_nets > 0} {
