@@ -168,9 +168,43 @@ max    = 45272
 # Frozen layout of release 1.2
 # ----------------------------------------------------------------------------
 
-# The ECO's new and removed cells are listed under except once the trial
-# has counted them.
+# The placement and clock tree of release 1.2 are kept but for the cells
+# that ECO 1 adds and removes, listed here from R11's ECO run: the cone
+# copy's cells (eco1_cell_*), its 30 flops and clock gate, the fillers
+# that the final stage puts where the patch changed the free sites, the
+# 94 cells of the old cones that the patch removes (reports/eco1_patch.txt)
+# and the 33 buffers of the release's ECO stage (wire*, hold*), which
+# repaired 11 slew limits and the hold of the new scan hops.
 [frozen]
 start  = "build/moira_sve/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+    "eco1_cell_*", "min_frames*", "u_feature_ingest.utterance_min_frames*",
+    "u_feature_ingest.utterance_short*", "u_config_regs.read_min_frames*",
+    "u_config_regs.u_min_frames_gate*", "FILLER_*",
+    "hold20693", "hold20694", "hold20695", "hold20696", "hold20697",
+    "hold20698", "hold20699", "hold20700", "hold20701", "hold20702",
+    "hold20703", "wire20671", "wire20672", "wire20673", "wire20674",
+    "wire20675", "wire20676", "wire20677", "wire20678", "wire20679",
+    "wire20680", "wire20681", "wire20682", "wire20683", "wire20684",
+    "wire20685", "wire20686", "wire20687", "wire20688", "wire20689",
+    "wire20690", "wire20691", "wire20692",
+    "_101899_", "_101900_", "_101901_", "_101902_", "_101903_", "_101904_",
+    "_101905_", "_101906_", "_101907_", "_101908_", "_101909_", "_101910_",
+    "_101911_", "_101912_", "_101913_", "_101914_", "_101915_", "_101916_",
+    "_101917_", "_101918_", "_101919_", "_101920_", "_101921_", "_101922_",
+    "_101923_", "_101924_", "_101925_", "_101926_", "_101927_", "_101928_",
+    "_101929_", "_101930_", "_101931_", "_101932_", "_101933_", "_101934_",
+    "_101935_", "place8517", "_106029_", "_106030_", "_106031_", "_107747_",
+    "place8178", "place8180", "place8169", "place8170", "place8172",
+    "place8174", "place8176", "place8165", "place8168", "place8163",
+    "place8166", "wire11830", "place8518", "place8516", "place8515",
+    "place8181", "place8179", "place8177", "place8175", "place8173",
+    "place8171", "place8167", "place8164", "place8162", "place8161",
+    "_143377_", "_143378_", "_143380_", "_143381_", "_143383_", "_143384_",
+    "_143385_", "_143386_", "_143387_", "_143388_", "_143389_", "_143390_",
+    "_143391_", "_143392_", "_143393_", "_143394_", "_143395_", "_143396_",
+    "_143397_", "_143398_", "_143399_", "_143400_", "_143401_", "_143402_",
+    "_143403_", "_143404_", "_143407_",
+]
+reason = "ECO 1 adds the cones of MIN_FRAMES and SHORT with their registers and clock gate, removes the dead part of the old cones, the release's ECO stage adds buffers for slew and the new scan hops' hold, and the final stage fills the changed free sites again"
