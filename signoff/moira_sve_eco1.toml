@@ -168,27 +168,18 @@ max    = 45272
 # Frozen layout of release 1.2
 # ----------------------------------------------------------------------------
 
-# The placement and clock tree of release 1.2 are kept but for the cells
-# that ECO 1 adds and removes, listed here from R11's ECO run: the cone
-# copy's cells (eco1_cell_*), its 30 flops and clock gate, the fillers
-# that the final stage puts where the patch changed the free sites, the
-# 94 cells of the old cones that the patch removes (reports/eco1_patch.txt)
-# and the 33 buffers of the release's ECO stage (wire*, hold*), which
-# repaired 11 slew limits and the hold of the new scan hops.
+# The placement and clock tree of release 1.2 are kept but for what ECO 1
+# changes in them, listed here from R11's ECO run: the 30 flops and the
+# clock gate that join the clock tree, and the 94 cells of the old cones
+# that the patch removes (reports/eco1_patch.txt). New cells that are not
+# clock sinks are no change of either item; the goals below bound them.
 [frozen]
 start  = "build/moira_sve/final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-    "eco1_cell_*", "min_frames*", "u_feature_ingest.utterance_min_frames*",
+    "min_frames*", "u_feature_ingest.utterance_min_frames*",
     "u_feature_ingest.utterance_short*", "u_config_regs.read_min_frames*",
-    "u_config_regs.u_min_frames_gate*", "FILLER_*",
-    "hold20693", "hold20694", "hold20695", "hold20696", "hold20697",
-    "hold20698", "hold20699", "hold20700", "hold20701", "hold20702",
-    "hold20703", "wire20671", "wire20672", "wire20673", "wire20674",
-    "wire20675", "wire20676", "wire20677", "wire20678", "wire20679",
-    "wire20680", "wire20681", "wire20682", "wire20683", "wire20684",
-    "wire20685", "wire20686", "wire20687", "wire20688", "wire20689",
-    "wire20690", "wire20691", "wire20692",
+    "u_config_regs.u_min_frames_gate*",
     "_101899_", "_101900_", "_101901_", "_101902_", "_101903_", "_101904_",
     "_101905_", "_101906_", "_101907_", "_101908_", "_101909_", "_101910_",
     "_101911_", "_101912_", "_101913_", "_101914_", "_101915_", "_101916_",
@@ -207,4 +198,29 @@ except = [
     "_143397_", "_143398_", "_143399_", "_143400_", "_143401_", "_143402_",
     "_143403_", "_143404_", "_143407_",
 ]
-reason = "ECO 1 adds the cones of MIN_FRAMES and SHORT with their registers and clock gate, removes the dead part of the old cones, the release's ECO stage adds buffers for slew and the new scan hops' hold, and the final stage fills the changed free sites again"
+reason = "ECO 1 adds MIN_FRAMES, its copy at the utterance start and SHORT as 30 scan flops behind a new clock gate on the released tree, and removes the dead part of the old cones"
+
+# ----------------------------------------------------------------------------
+# ECO goals (specification, section 12.5)
+# ----------------------------------------------------------------------------
+
+# R11's ECO run counted 222 cells added (189 by the patch, 33 buffers of
+# the release's ECO stage), 94 removed, none moved and 49,780 nets
+# rerouted. The patch's counts repeat exactly; the ECO stage's buffers
+# were 33 here and 46 in trial R10w, so the added cells get a margin of
+# 30, and the route from guides gets 10% on the nets that it rerouted.
+[[goal]]
+figure = "cells_added"
+max    = 252
+
+[[goal]]
+figure = "cells_removed"
+max    = 94
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 54758
