@@ -196,7 +196,11 @@ planned does not exist yet.
        build targets (specification, sections 12.2 and 12.3).
      - equiv and rtl on the ECO's layout, the clock report on the ECO's
        layout, and run 'registers', which writes FEAT_CHANNELS and
-       MIN_FRAMES in turn with read-backs of both.
+       MIN_FRAMES in turn with read-backs of both. On R11x rtl passed and
+       the clock report stayed within its limits, but equiv failed on the
+       requantizer's bank flops' names and the sign-off's clock slew at
+       TT failed behind the new gate, which keeps synthesis's
+       ``ICGx1_ASAP7_75t_L`` (R11's record, section 4): open.
    * - E1-2
      - The plan had no timing step after the patch. Release 1.2 closes
        with 9.0 ps of setup and 5.2 ps of hold slack, and R08's ECO of 5
@@ -209,8 +213,10 @@ planned does not exist yet.
        the release's own ECO stage runs on the patched extraction at SS,
        TT and FF in both modes, with flavour swaps first and repair with
        new cells where a miss remains (specification, section 12.3).
-     - The ECO's sign-off slack in func and shift, and the loop timing
-       report on the ECO's layout (planned).
+     - The ECO's sign-off slack in func and shift at SS, TT and FF (run
+       R11x), where the release's ECO stage put 9 hold buffers on the new
+       scan hops, and the loop timing report on the ECO's layout
+       (``make eco1-checks``, R11's record).
    * - E1-3
      - Copying the fan-in cone of the accept bit of the decision beat
        copies the whole 60-bit comparison of the decision, and copying
@@ -224,7 +230,9 @@ planned does not exist yet.
        same function. The goals are set from a trial synthesis of the
        patched RTL and a count of the copied cones (specification,
        sections 12.2 and 12.5).
-     - The ECO's frozen figures against its goals (planned).
+     - The ECO's frozen figures against its goals (run R11x: 222 cells
+       added, 189 of them by the patch with 158 copied logic cells, 94
+       removed, none moved; specification, section 12.5).
    * - E1-4
      - The released testbench probes index 0x005 as an unlisted address.
        It writes 0xFFFFFFFF there and expects to read 0. After the ECO the

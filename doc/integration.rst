@@ -405,6 +405,12 @@ Netlist and GDS          Issued again: 30 new scan flops join the core
                          chains, so the chain lengths of section 8 grow
 =======================  ===================================================
 
-The ECO's layout is not signed off yet, so its views are not handed over;
-the figures of sections 4, 5 and 9 to 11 stay those of release 1.2 until
-they are.
+The ECO's layout of run R11x is not signed off: its sign-off fails the
+clock slew at TT behind the new clock gate and the equivalence check on
+the names of the requantizer's bank flops (README, section 5). Its views
+are therefore not handed over, and the figures of sections 4, 5 and 9 to
+11 stay those of release 1.2. On R11x the views were written from the
+ECO's database and the integration check passed with its fault case; the
+ECO's LEF equals release 1.2's but for its header comment, and the ECO's
+timing at the block's own sign-off reads setup +6.4 ps at SS and hold
++5.2 ps at FF.

@@ -1248,12 +1248,19 @@ changes release 1.2's final database in the following steps:
    and the chain map of section 7.4 is written again.
 8. Setup is repaired on placement estimates with every released cell
    held, so that only new cells are resized.
-9. The nets of the new cells and of the pins that the patch moved lose
-   their wires and are routed incrementally, with the signal nets of the
-   cells beside a new cell, whose pin access a new neighbour changes.
-   The clock nets of those neighbours keep their wires, so that no clock
-   trunk net is rerouted for a neighbour. Two attempts of this step on
-   R11's database have not yet ended clean (run R11).
+9. Every wire is destroyed and the block is routed again on its global
+   routes: the released guides for the nets that the patch left alone,
+   and new ones from an incremental global route for the nets that it
+   changed. Three incremental routes of only the patch's nets, their
+   neighbours' and the nets with wires over a new cell ended at 321 to
+   330 markers on R11's database, and a route of the unpatched release
+   database with one net unrouted left 82 spacing markers between the
+   clock trunk's rule nets and the rails, which the router does not
+   remove; the route from guides, as the release's own, ends clean
+   (run R11). A pin left without an access point has its nets and its
+   neighbours' unrouted and the route runs again, and markers that a
+   route leaves have their nets unrouted and routed again, up to four
+   routes.
 10. The release's own ECO stage (section 11.2) closes timing on the
     patched database's extraction, at SS, TT and FF, so that the new scan
     hops get hold repair. Flavour swaps come first, then repair with new
@@ -1266,7 +1273,9 @@ on random simulation, and the reused nets on the truth tables. The
 sign-off's equivalence check proves the ECO's netlist against the
 synthesized patched netlist, register by register.
 
-Pins, outline, macros, power grid and the clock trunk stay as released.
+Pins, outline, macros, power grid and the clock tree's cells and places
+stay as released; the trunk's wires are routed again on its released
+guides with its rule.
 The project's own checks run on the ECO's layout as they do on the
 release's: the scan shift simulation through every chain of the patched
 netlist, the four-state check, the loop, clock, Vt and outline reports,
@@ -1279,27 +1288,42 @@ The ECO has its own sign-off configuration, ``signoff/moira_sve_eco1.toml``.
 It includes the same locked limits file, ``signoff/moira_sve.limits.toml``,
 and keeps the modes and constraints of the release. Its ``[frozen]`` table
 starts at release 1.2's final database. It keeps the ports, pins, pin
-order and outline, and the placement and clock tree with the new and
-removed cells listed under ``except``. Its own goals bound the cells
-added, the cells moved and the nets rerouted.
+order and outline, and the placement and clock tree with the changes
+that the frozen check finds in them listed under ``except``: the 30 new
+flops and the new clock gate, which join the clock tree, and the 94
+removed cells. New cells that are no clock sinks change neither item.
+Its own goals bound the cells added, removed and moved and the nets
+rerouted (section 12.5).
 
 12.5 Goal derivation
 --------------------
 
-The ECO's goals bound the frozen check's figures (cells added, removed
-and moved, nets rerouted) from a count of the ECO's own run with a margin
-for the repair that the release's ECO stage adds. The patch itself is
-counted in the following table, from the first two runs on R11's
-database; the repair's share and the routed counts are not measured yet,
-so the bounds are not set and the ECO is not signed off.
+The ECO's goals bound the frozen check's figures from a count of the
+ECO's own run on R11's database, which the next table gives, with a
+margin for the part that is not fixed by the patch.
 
-==============================  ========  ========================================
-Item                            Count     Source
-==============================  ========  ========================================
-Endpoints changed               16        ``reports/eco1_patch.txt``
-New registers and gates         31        30 scan flops and ``u_min_frames_gate``
-Cells added by the patch        189       158 of them copied logic
-Cells removed                   94        the dead part of the old cones
-Nets unrouted for the patch     895       of 1,084 nets of the new cells and of
-                                          the 406 cells beside them
-==============================  ========  ========================================
+==============================  ========  ========  ==============================
+Figure                          Count     Goal      Margin
+==============================  ========  ========  ==============================
+Cells added                     222       252       189 from the patch, which
+                                                    repeats exactly, and 33
+                                                    buffers of the release's ECO
+                                                    stage; that stage added 46
+                                                    in trial R10w, so 30 more
+Cells removed                   94        94        the dead part of the old
+                                                    cones, fixed by the patch
+Cells moved                     0         0         every released cell is
+                                                    locked while new cells are
+                                                    placed
+Nets rerouted                   49,780    54,758    10%: the route from guides
+                                                    (section 12.3, step 9) can
+                                                    move any net's wires; 41,777
+                                                    of 91,557 came out as
+                                                    released
+==============================  ========  ========  ==============================
+
+The patch's own counts are 16 changed endpoints and 32 new ones, 30 scan
+flops and one clock gate among 189 added cells, and 94 removed cells
+(``reports/eco1_patch.txt``). The route from guides reroutes far more
+nets than the patch touches (359); the bound on nets rerouted therefore
+measures that route, not the size of the patch.

@@ -81,8 +81,11 @@ cell is clocked from them. Commit b7e2c22 keeps the clock nets and the
 nets with a rule of a new cell's neighbours routed; the patch's own nets
 are unrouted as before.
 
-3 ECO 1: the second attempt
+3 ECO 1: incremental routes
 ===========================
+
+Second attempt
+--------------
 
 The second attempt (commit b7e2c22, 03:47 to 05:08) kept the neighbours'
 clock nets routed: the patch rerouted 6 clock nets, its own (the new
@@ -109,14 +112,198 @@ from the patch. ``scale1[23]/SI`` is driven by a hold buffer and is not
 touched by the patch, which agrees with the router ripping up an
 untouched net beside a rerouted one whose pin access it had not computed.
 
-Not yet done, and the next steps: route the new pins of a large net
-without destroying its existing wire (or drive the new loads from a new
-buffer on a short stub), take the scan enable of the new flops from the
-nearest chain flop's own buffer, and then run the release's ECO stage,
-the final stage and the sign-off on the ECO's layout. No sign-off of the
-ECO has run, so ECO 1 is not signed off and release 1.3 is not made.
+Third attempt
+-------------
 
-4 Pooling loop in trial R10w
+The third attempt (commit 7a0bd15, 06:05 to 08:17) also unrouted every
+net with an M1 or M2 wire, or a V1 or V2, over a new cell or its padding
+(563 nets, 235 of them not yet counted), since 30 of the second attempt's
+markers were such wires against new registers; 30 clock nets and 1,130
+nets in all lost their wires. After a route that still left markers, the
+script unrouted every net that they named and every net with a low wire in
+their boxes, and routed again::
+
+    iteration 0: 4,101 markers, iteration 1: 312, DRT-1231 on scale1[23]/SI
+    again (its nets unrouted):     4,354, 669, 505, 317, 312, ... 312
+    454 nets around the 312 unrouted: 2,882, ..., 312
+
+The shorts against new registers were gone, but the third route's marker
+report equals the second's line for line: a fresh route of every net that
+the 312 named gave the same 312 back. They are 80 spacing markers of the
+clock trunk's rule nets (``clknet_0_*``, rule ``CTS_NDR_5``, twice the
+minimum spacing on every layer) against the M1 and M2 rails at the trunk's
+sinks, 91 ``Recheck`` markers on scan-enable nets of 19 to 51 pins (each
+an open: at ``u_requantizer.q4_high[22]/SE`` the new route stops on M2
+above the pin's access point, where the release had a V1 and V2 stack),
+and end-of-line and short markers beside them. The run was stopped at
+08:17 in its fourth route, which would have given the same.
+
+The released database routed again
+----------------------------------
+
+To tell the patch's share from the router's, the released ``final.odb``
+was opened with the ECO's set-up (fillers removed, the same routing
+layers and rules), one small net (``net20006``, a scan hop) lost its wire,
+and the router ran three iterations on 8 threads (a script outside the
+project, 08:17 to 08:58)::
+
+    [INFO DRT-0199]   Number of violations = 82.       (each iteration)
+    82 metal spacing markers: 45 on M2 and 24 on M1 between clknet_0_*
+    and VDD or VSS, 13 between clknet_0_* and a signal net
+
+All 82 involve the 17 nets of the trunk's rule, at their sinks, on the
+unpatched layout, and the router does not remove them. The release's own
+route, from guides alone, left none. An incremental route on this
+database therefore cannot end clean, whatever the patch, and the fourth
+attempt routes the patched block again from its guides.
+
+4 ECO 1: the route from guides
+==============================
+
+The fourth attempt (commit 5678961, ``make eco1`` from 09:03) made the
+same patch, placement and setup repair, then destroyed the wires of all
+91,557 signal and clock nets and routed the block on its guides, the
+released ones for the nets that the patch left alone. The patch stage
+took 80 minutes, 67 of them in detailed routing, with a peak of 33.9 GB;
+the route ended clean, in one attempt::
+
+    [INFO DRT-0199]   Number of violations = 29170.   (release: 29336)
+    [INFO DRT-0199]   Number of violations = 4273.    (release: 4066)
+    ...
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-1017] route: 1 attempts, 0 nets unrouted again after the first
+
+On its extraction (``reports/eco1_patched_*.txt``) setup was +7.2 ps at
+SS, and hold -19.8 ps at FF, -23.8 ps at TT and -30.5 ps at SS, all on
+the new scan hops (``min_frames[*]/SI``, ``read_min_frames/SI``), which
+the patch stitches without delay and leaves to the release's ECO stage.
+
+The release's ECO stage (``flow/lib/eco.tcl``, unchanged) then ran on
+the patched database from 10:23 to 11:43. Its threshold swaps (19) left
+hold at -11.5 ps and 11 slew violations, so it took its second branch::
+
+    [INFO FLW-0955] after threshold swaps: setup 6.23 ps, hold -11.47 ps,
+      11 slew and 0 capacitance violations: repair with new cells and reroute
+    [INFO FLW-0951] ECO: 33 cells changed, 87 beside them, 205 nets changed,
+      172 routed nets unrouted
+
+Its route stopped twice on ``DRT-1231`` (``u_mac_array.lane_weight[165]``
+and ``u_context_splicer.bank_row[154]``, scan-enable pins of untouched
+flops), unrouted those pins' nets and their neighbours', and the third
+route ended clean (979, 101, 89, 2, 2, 0 markers; 36 minutes, peak
+35.5 GB). Five more swaps closed it::
+
+    [INFO FLW-0962] threshold swap pass 1: 5 swaps, setup 6.41 ps, hold 5.19 ps
+
+The final stage and the GDS followed by 11:48, so ``make eco1`` took
+2 hours 45 minutes from release 1.2's final database, 1 hour 43 minutes
+of it in the three detailed routes. The ECO's 33 buffers are 22
+``wire*`` cells of the slew repair and 11 ``hold*`` cells: 9 on the new
+scan hops into ``min_frames[*]/SI`` (two in series on ``min_frames[6]``)
+and 2 in front of released hold buffers, on hops whose wires the route
+from guides changed.
+
+Figures of the ECO's final stage (``logs/10_final.log``), against release
+1.2's (R11, section 1)::
+
+    Figure                         Release 1.2   ECO 1
+    Setup WNS at SS (ps)           +9.0          +6.4
+    Hold WNS at FF (ps)            +5.2          +5.2
+    Hold WNS at TT (ps)            +13.6         +10.1
+    Cells (taps and fill aside)    90,372        90,500
+    SLVT cells                     1,953         1,963
+
+The worst setup path at SS is released logic of the requantizer
+(``channel_select[4]`` to ``q1_value[2]``, +6.4 ps), whose wires the route
+from guides changed; the next is the new comparison, a ripple of 13
+``MAJx2`` cells from ``utterance_min_frames[0]`` to ``utterance_short``
+(+6.6 ps)::
+
+    307.4  ^ u_feature_ingest.utterance_min_frames[0]$_DFFE_PP_/CLK
+    395.5  v .../QN (SDFHx1_ASAP7_75t_L)
+    434.0  v eco1_cell_333/Y (OR2x2_ASAP7_75t_L)
+    478.4  v eco1_cell_334/Y (MAJx2_ASAP7_75t_R)    ... 12 more MAJx2
+    1058.4 ^ eco1_cell_347/Y (OAI21x1_ASAP7_75t_R)
+    1060.4 ^ u_feature_ingest.utterance_short$_DFF_P_/D
+    1066.9   data required time                      slack 6.6 ps
+
+The frozen check on a first sign-off run of the ECO's layout counted
+222 cells added (189 by the patch, 33 by the ECO stage), 94 removed, 23
+resized, none moved and 49,780 of 91,557 nets rerouted. The remaining
+41,777 nets came out of the route from guides with the wires they had
+in release 1.2.
+
+Sign-off and project checks
+---------------------------
+
+``signoff run signoff/moira_sve_eco1.toml --record`` ran in the worktree
+at commit e5c7358 from 11:53 to 12:37 and ended::
+
+    SIGNOFF FAIL moira_sve_eco1 (not signed off): 27 passed; failed: equiv,
+    clocks; not applicable: antenna, rebuilt, levels, faults, record
+
+    FAIL  clocks       14 of 16 items passed
+        fail slew/func/TT: 98.126 ps (at most 60), min_frames[5]$_SDFF_PP0_/CLK;
+        14 of 12865 pins over
+        fail slew/shift/TT: (the same)
+    FAIL  equiv        5 of 6 items passed
+        fail registers: 1065 of 12885 registers' next states differ from the
+        synthesised netlist: u_requantizer.bank_value[1][0], ...
+        note: 197 registers of the final netlist have no partner
+
+The new clock gate drives MIN_FRAMES's 14 flops, and the patch placed it
+as synthesis maps it, ``ICGx1_ASAP7_75t_L``; the released gate of
+FEAT_CHANNELS, of the same RTL pattern, is an ``ICGx2_ASAP7_75t_SL`` in
+release 1.2's tree, and the release's ECO stage repairs no clock net.
+The equivalence check matches registers by name. The patched synthesis
+packs the requantizer's 40 bank values of 32 bits into 5 words of 256
+bits, and the patch pairs those flops by function and keeps the layout's
+names, so 1,065 bank flops meet flops of other bits under the same names
+(``points.txt`` lists them with the 64 ``q1_value`` flops that they
+feed); the rtl check, against the patched RTL, whose names the layout
+keeps, passed (7 of 7). A second run of equiv and rtl alone with the bank
+flops under ``[[retimed]]`` gave the same equiv result, and the entry was
+not kept. Neither fix (the released gate's master for a new gate of the
+same pattern; the patched netlist's names for the bank flops, under the
+frozen exceptions) is made yet. The 27 passed checks include frozen (7 of
+7, with the figures of the previous section), goals (7 of 7), slack (36 of
+36), drc (101 windows), lvs, rtl, gatesim, crossings, corners, power and
+ir. The ``--record`` run wrote the ECO's figures into the worktree's
+``runs/signoff.csv``; they are not committed, since the layout will
+change with the fixes.
+
+The sign-off's own figures of the ECO's layout (``report.json``): setup
++6.4 ps and hold +5.2 ps (func, SS and FF), hold +10.1 ps at TT, 90,500
+placed cells, 12,768.3 um2 of cell area, 57.8% utilization, no DRC fault
+in the windows run, 1.81% static IR drop and 86.83 mW on the workload at
+SS, against +9.0, +5.2, +13.6 ps, 90,372 cells, 12,748.4 um2, 1.80% and
+86.79 mW for release 1.2.
+
+``make eco1-checks`` (4 threads, 11:53 to 12:24) passed every project
+check on the ECO's layout: the four-state check, the scan shift of all 8
+chains (12,865 flops, 30 more than release 1.2), the loop report (41 of
+41 loops, worst +110.5 ps, the pooling loop), the clock report, the Vt
+report (SLVT 2.17%), the outline report, the hand-off views and the
+integration check with its fault case. The ECO's LEF equals release
+1.2's line for line but for its header comment, which names the source
+database. The clock report's figures moved::
+
+    Mode   Corner Clock  Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew (ps)
+    func   ss     clk    12788   241.6     272.1      316.4     74.8   (ECO 1)
+    func   ss     clk    12758   241.7     271.3      306.8     65.1   (release 1.2)
+
+The insertion and skew stay within the limits of 350 and 80 ps but the
+skew is 9.8 ps over the 65 ps build target; the late sinks were not
+traced.
+
+.. image:: r11_eco1_final.png
+   :width: 640
+   :alt: Final layout of ECO 1 on release 1.2, run R11
+
+The picture (``make picture RUN=build/moira_sve_eco1``) shows the ECO's
+final layout; the macros, pins and rows are release 1.2's.
+
+5 Pooling loop in trial R10w
 ============================
 
 In trial R10w (the release ECO stage's second branch forced on R10's
@@ -158,4 +345,4 @@ The repair's buffer goes on the shared driver rather than on the branch to
 the memory pin, so a hold buffer for a side load can slow a loop. The
 release closes without the second branch, and the ECO of section 2 sends
 its new scan hops through the same repair; its loop report is in
-section 3.
+section 4.

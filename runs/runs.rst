@@ -32,6 +32,9 @@ R10h   a513217  GDS (7)         +9.0      0.0        +5.2      0         0      
 R11    a513217  Sign-off        +9.0      0.0        +5.2      0         0 (4)  12,748.4   r11_eco1.rst
 R11e   ECO 1    ECO route (8)   -         -          -         -         321    -          r11_eco1.rst
 R11f   ECO 1    ECO route (9)   -         -          -         -         330    -          r11_eco1.rst
+R11g   ECO 1    ECO route (10)  -         -          -         -         312    -          r11_eco1.rst
+R11p   a513217  Probe (11)      -         -          -         -         82     -          r11_eco1.rst
+R11x   ECO 1    Sign-off (12)   +6.4      0.0        +5.2      0         0 (4)  12,768.3   r11_eco1.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -67,3 +70,18 @@ column names the patch of ``eco/moira_sve_eco1.patch`` on a513217.
 beside the new cells kept routed: 330 markers, of the same kinds and
 places; the large scan-enable nets that gained new pins were rerouted
 whole.
+
+(10) ECO 1's third layout attempt (commit 7a0bd15), with the nets whose
+low wires ran over a new cell unrouted too, and the nets of the markers
+left after a route routed afresh: 312 markers, the same 312 after a
+fresh route of every net that they named.
+
+(11) Release 1.2's final database from R11, unpatched, routed again with
+one small net unrouted, three iterations: 82 spacing markers between the
+clock trunk's rule nets and the rails, which the router did not remove.
+
+(12) ECO 1 routed again from its guides (commits 5678961 and e5c7358):
+every wire destroyed, clean route; the release's ECO stage added 33
+buffers. Its sign-off (``signoff/moira_sve_eco1.toml``, in the clone's
+worktree) failed the clock check: clock slew at TT of 98.1 ps behind the
+new clock gate, limit 60 ps.
