@@ -109,9 +109,10 @@ set_output_delay {*}$config_edge -min 0   [get_ports {scan_out[7]}]
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 
-# rst_n is asynchronous and enters only its two-flop synchronizer, so its
-# wire is bounded to one core period instead of a clock relation. The
-# input delay of 0 only gives the bound a start.
+# rst_n is asynchronous. It enters its two-flop synchronizer and the gate
+# that holds res_tvalid low from the assertion on, so its wires are bounded
+# to one core period instead of a clock relation. The input delay of 0 only
+# gives the bound a start.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
 # No hold relation exists for an asynchronous input

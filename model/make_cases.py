@@ -33,6 +33,7 @@ class CaseSpec:
     orphan:        tuple = None
     saturating:    dict  = field(default_factory=dict)
     gentle:        tuple = ()
+    min_frames:    int   = None
 
 
 # ----------------------------------------------------------------------------
@@ -56,7 +57,8 @@ def saturating_channels(plan):
 
 
 # Utterances are (frames sent, speaker). Enrolment plans name the utterance
-# whose embedding the speaker's vector and threshold are built around.
+# whose embedding the speaker's vector and threshold are built around. A
+# case without min_frames never writes MIN_FRAMES and keeps its reset value.
 CASES = {
     "workload": CaseSpec(
         seed          = 4101,
@@ -80,6 +82,7 @@ CASES = {
                                              2: ((0, 1), (14, 15)),
                                              4: ((4, 5), (10, 11))}),
         gentle        = (3,),
+        min_frames    = 25,
     ),
     "long": CaseSpec(
         seed          = 4115,
@@ -96,6 +99,7 @@ CASES = {
         tiles         = (1, 1, 1, 1, 1, 1),
         utterances    = ((16390, 2), (2, 9)),
         enrolment     = {2: ("boundary", 0), 9: ("opposite", 1)},
+        min_frames    = 16383,
     ),
 }
 
@@ -245,7 +249,11 @@ def vector_halves(vector):
 
 
 def register_writes(spec, network, vectors, thresholds, norms):
-    writes = [(model.REG_FEAT_CHANNELS, spec.feat_channels)]
+    writes = []
+    if spec.min_frames is not None:
+        writes.append((model.REG_MIN_FRAMES, spec.min_frames))
+
+    writes.append((model.REG_FEAT_CHANNELS, spec.feat_channels))
     for index, layer in enumerate(network):
         writes.append((model.REG_LAYER_DESC + index, descriptor(layer.context, spec.tiles[index], layer.shift)))
 
@@ -323,15 +331,27 @@ def make_case(name, spec, folder):
         plan, target = spec.enrolment[speaker]
         vectors[speaker], thresholds[speaker], norms[speaker] = enrol(rng, plan, embeddings[target], spec.tiles[5])
 
-    results = []
+    min_frames = spec.min_frames or 0
+    results    = []
     for frames, (_, speaker) in zip(processed, spec.utterances):
-        results.append(model.run_utterance(frames, speaker, network, vectors, thresholds, norms))
+        results.append(model.run_utterance(frames, speaker, network, vectors, thresholds, norms, min_frames))
         result = results[-1]
         print(f"  utterance {len(results) - 1}  speaker {speaker:2d}  frames {result.frames:5d}  dot {result.dot:8d}  "
-              f"|e|^2 {result.energy:7d}  theta {result.theta:5d}  {'accept' if result.accept else 'reject'}")
+              f"|e|^2 {result.energy:7d}  theta {result.theta:5d}  short {int(result.short)}  "
+              f"{'accept' if result.decision else 'reject'}")
 
-    if len(results) > 1 and len({result.accept for result in results}) != 2:
+    if len(results) > 1 and len({result.decision for result in results}) != 2:
         raise SystemExit(f"{name}: accept and reject do not both occur")
+
+    # A case that sets MIN_FRAMES has utterances on both sides of it. The
+    # short case also masks an accept and has one utterance at the minimum.
+    if spec.min_frames:
+        if len({result.short for result in results}) != 2:
+            raise SystemExit(f"{name}: SHORT is not both set and clear")
+        if name == "short" and not any(result.accept and result.short for result in results):
+            raise SystemExit(f"{name}: no SHORT utterance would otherwise be accepted")
+        if name == "short" and not any(result.frames == min_frames for result in results):
+            raise SystemExit(f"{name}: no utterance has exactly MIN_FRAMES frames")
 
     # Stream contents
     writes   = register_writes(spec, network, vectors, thresholds, norms)

@@ -25,6 +25,7 @@ SPEAKERS     = 16
 LAYER_CODES  = (1, 2, 3, 4, 5, 6)
 
 REG_FEAT_CHANNELS = 0x004
+REG_MIN_FRAMES    = 0x005
 REG_LAYER_DESC    = 0x010
 REG_THRESHOLD     = 0x020
 REG_NORM          = 0x030
@@ -54,6 +55,12 @@ class Result:
     theta:     int
     norm:      int
     accept:    bool
+    short:     bool = False
+
+    # Bit 63 of the decision beat: a SHORT utterance is always a reject
+    @property
+    def decision(self):
+        return self.accept and not self.short
 
 
 # ----------------------------------------------------------------------------
@@ -178,12 +185,14 @@ def result_beats(result):
             data |= int(result.embedding[8 * word + lane]) << (8 * lane)
         beats.append((0, data))
 
-    decision = (result.dot & 0xFFFFFFFF) | (result.energy << 32) | (result.speaker << 56) | (int(result.accept) << 63)
+    decision  = (result.dot & 0xFFFFFFFF) | (result.energy << 32) | (result.speaker << 56)
+    decision |= (int(result.short) << 62) | (int(result.decision) << 63)
     beats.append((1, decision))
     return beats
 
 
-def run_utterance(frames, speaker, network, vectors, thresholds, norms):
+# min_frames is the MIN_FRAMES value copied at the utterance's first beat
+def run_utterance(frames, speaker, network, vectors, thresholds, norms, min_frames=0):
     if vectors[speaker] is None:
         raise ValueError(f"speaker {speaker} has no complete enrolled vector")
 
@@ -191,7 +200,8 @@ def run_utterance(frames, speaker, network, vectors, thresholds, norms):
     theta               = thresholds[speaker]
     norm                = norms[speaker]
     dot, energy, accept = score(embedding, vectors[speaker], theta, norm)
-    return Result(speaker, len(frames), embedding, dot, energy, theta, norm, accept)
+    short               = len(frames) < min_frames
+    return Result(speaker, len(frames), embedding, dot, energy, theta, norm, accept, short)
 
 
 # ----------------------------------------------------------------------------
@@ -205,6 +215,7 @@ class Config:
     thresholds:    list
     norms:         list
     vectors:       list
+    min_frames:    int
 
 
 def signed_byte(value):
@@ -213,6 +224,7 @@ def signed_byte(value):
 
 def apply_registers(writes):
     feat_channels = 80
+    min_frames    = 0
     descriptors   = [(5, 32, 0), (3, 32, 0), (3, 32, 0), (1, 32, 0), (1, 32, 0), (1, 16, 0)]
     thresholds    = [0] * SPEAKERS
     norms         = [0] * SPEAKERS
@@ -222,6 +234,8 @@ def apply_registers(writes):
     for address, data in writes:
         if address == REG_FEAT_CHANNELS:
             feat_channels = data & 0x1FF
+        elif address == REG_MIN_FRAMES:
+            min_frames = data & 0x3FFF
         elif REG_LAYER_DESC <= address < REG_LAYER_DESC + 6:
             descriptors[address - REG_LAYER_DESC] = (data & 0x7, (data >> 8) & 0x3F, (data >> 16) & 0x1F)
         elif REG_THRESHOLD <= address < REG_THRESHOLD + SPEAKERS:
@@ -249,7 +263,7 @@ def apply_registers(writes):
         values = [signed_byte((word >> (8 * lane)) & 0xFF) for word in words[speaker] for lane in range(8)]
         vectors.append(np.array(values, dtype=np.int64))
 
-    return Config(feat_channels, descriptors, thresholds, norms, vectors)
+    return Config(feat_channels, descriptors, thresholds, norms, vectors, min_frames)
 
 
 # ----------------------------------------------------------------------------
@@ -362,7 +376,8 @@ def run_case(folder):
 
     results = []
     for speaker, frames in utterances:
-        results.append(run_utterance(frames, speaker, network, config.vectors, config.thresholds, config.norms))
+        results.append(run_utterance(frames, speaker, network, config.vectors, config.thresholds, config.norms,
+                                     config.min_frames))
     return results, errors
 
 
@@ -374,11 +389,12 @@ def main(arguments):
     folder          = Path(arguments[0])
     results, errors = run_case(folder)
 
-    print(f"{'Utterance':>9}  {'Speaker':>7}  {'Frames':>6}  {'Dot':>9}  {'|e|^2':>8}  {'Theta':>6}  {'NORM':>8}  Decision")
+    print(f"{'Utterance':>9}  {'Speaker':>7}  {'Frames':>6}  {'Dot':>9}  {'|e|^2':>8}  {'Theta':>6}  {'NORM':>8}  "
+          f"{'SHORT':>5}  Decision")
     for index, result in enumerate(results):
-        decision = "accept" if result.accept else "reject"
+        decision = "accept" if result.decision else "reject"
         print(f"{index:>9}  {result.speaker:>7}  {result.frames:>6}  {result.dot:>9}  {result.energy:>8}  "
-              f"{result.theta:>6}  {result.norm:>8}  {decision}")
+              f"{result.theta:>6}  {result.norm:>8}  {int(result.short):>5}  {decision}")
     print(f"ERROR bits 0x{errors:02x}")
 
     expect_path = folder / "expect.hex"

@@ -148,6 +148,51 @@ def test_result_packet():
     beats = model.result_beats(model.Result(15, 1, embedding, 24, 25, 0, 0, True))
     assert beats[16] == (1, 0x8F00001900000018)
 
+    beats = model.result_beats(model.Result(15, 1, embedding, 24, 25, 0, 0, True, True))
+    assert beats[16] == (1, 0x4F00001900000018)
+    assert beats[:16] == model.result_beats(model.Result(15, 1, embedding, 24, 25, 0, 0, True))[:16]
+
+    beats = model.result_beats(model.Result(9, 1, embedding, -5, 3, 0, 0, False, True))
+    assert beats[16] == (1, 0x49000003FFFFFFFB)
+
+
+# ----------------------------------------------------------------------------
+# Minimum utterance length
+# ----------------------------------------------------------------------------
+
+def constant_network():
+    # Every layer output is 1, so the embedding is 5 in its first 8 values
+    layers = [model.Layer(1, 0, np.zeros((8, 8), dtype=np.int64), np.ones(8, dtype=np.int64),
+                          np.ones(8, dtype=np.int64)) for _ in range(5)]
+    layers.append(model.Layer(1, 0, np.zeros((8, 16), dtype=np.int64), np.full(8, 5, dtype=np.int64),
+                              np.ones(8, dtype=np.int64)))
+    return layers
+
+
+def test_short_below_minimum():
+    network = constant_network()
+    vectors = [np.ones(128, dtype=np.int64)] * model.SPEAKERS
+    zeros   = [0] * model.SPEAKERS
+    norms   = [128] * model.SPEAKERS
+
+    def decide(count, min_frames):
+        frames = np.zeros((count, 8), dtype=np.int64)
+        return model.run_utterance(frames, 3, network, vectors, zeros, norms, min_frames)
+
+    released = decide(3, 0)
+    assert (released.dot, released.energy, released.accept, released.short) == (40, 200, True, False)
+    assert model.result_beats(released)[16] == (1, 0x830000C800000028)
+
+    for count, min_frames, short in [(3, 3, False), (3, 4, True), (1, 1, False), (1, 2, True),
+                                     (1, 16383, True), (16383, 16383, False), (16383, 0, False)]:
+        result = decide(count, min_frames)
+        assert result.short == short, (count, min_frames)
+        assert result.decision == (not short)
+        assert (result.dot, result.energy, result.accept) == (40, 200, True)
+        assert model.result_beats(result)[:16] == model.result_beats(released)[:16]
+
+    assert model.result_beats(decide(3, 4))[16] == (1, 0x430000C800000028)
+
 
 # ----------------------------------------------------------------------------
 # Ports and registers
@@ -185,6 +230,17 @@ def test_tile_fields():
     except ValueError:
         return
     raise AssertionError("a wrong header was accepted")
+
+
+def test_min_frames_register():
+    assert model.apply_registers([]).min_frames == 0
+    assert model.apply_registers([(0x005, 0xFFFFFFFF)]).min_frames == 0x3FFF
+    assert model.apply_registers([(0x005, 0x00012345)]).min_frames == 0x2345
+
+    config = model.apply_registers([(0x005, 20), (0x004, 16)])
+    assert (config.min_frames, config.feat_channels) == (20, 16)
+    config = model.apply_registers([(0x004, 16), (0x005, 0x4003), (0x006, 7), (0x015, 0x1001)])
+    assert (config.min_frames, config.feat_channels) == (3, 16)
 
 
 def test_enroll_halves_in_both_orders():

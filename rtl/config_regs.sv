@@ -23,6 +23,7 @@ module config_regs (
   output logic [6*5-1:0]     desc_shift,
   output logic [16*16-1:0]   thresholds,
   output logic [16*22-1:0]   norms,
+  output logic [13:0]        min_frames,
 
   // Enrolled vector words
   output logic               enroll_wr_valid,
@@ -80,6 +81,23 @@ module config_regs (
 
   always_ff @(posedge channels_clk) begin
     feat_channels <= rst ? RESET_CHANNELS : access_wdata[8:0];
+  end
+
+  // ----------------------------------------------------------------------------
+  // Minimum utterance length
+  // ----------------------------------------------------------------------------
+
+  logic min_frames_clk;
+
+  clock_gate u_min_frames_gate (
+    .clk         (clk),
+    .enable      ((misc_write & (offset == 4'd5)) | rst),
+    .test_enable (test_mode),
+    .gated_clk   (min_frames_clk)
+  );
+
+  always_ff @(posedge min_frames_clk) begin
+    min_frames <= rst ? 14'd0 : access_wdata[13:0];
   end
 
   // ----------------------------------------------------------------------------
@@ -252,6 +270,7 @@ module config_regs (
   logic [20:0] read_desc;
   logic [15:0] read_threshold;
   logic [21:0] read_norm;
+  logic        read_min_frames;
   logic        read_clk;
 
   always_comb begin
@@ -283,16 +302,21 @@ module config_regs (
   );
 
   always_ff @(posedge read_clk) begin
-    read_select    <= low_page ? (4'd1 << access_addr[5:4]) : 4'd0;
-    read_misc      <= misc_data;
-    read_desc      <= desc_data;
-    read_threshold <= thresholds[16*offset +: 16];
-    read_norm      <= norms[22*offset +: 22];
+    read_select     <= low_page ? (4'd1 << access_addr[5:4]) : 4'd0;
+    read_misc       <= misc_data;
+    read_desc       <= desc_data;
+    read_threshold  <= thresholds[16*offset +: 16];
+    read_norm       <= norms[22*offset +: 22];
+    read_min_frames <= access_addr == 12'h005;
   end
 
+  // MIN_FRAMES is selected here rather than in misc_data: its read data
+  // then joins the group select and leaves the misc read mux unchanged,
+  // which keeps the layout ECO of this register small.
   assign access_rdata = ({32{read_select[0]}} & read_misc)
                       | ({32{read_select[1]}} & {11'd0, read_desc})
                       | ({32{read_select[2]}} & {16'd0, read_threshold})
-                      | ({32{read_select[3]}} & {10'd0, read_norm});
+                      | ({32{read_select[3]}} & {10'd0, read_norm})
+                      | ({32{read_min_frames}} & {18'd0, min_frames});
 
 endmodule

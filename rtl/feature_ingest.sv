@@ -15,6 +15,7 @@ module feature_ingest (
   output logic              feat_tready,
 
   input  logic [8:0]        feat_channels,
+  input  logic [13:0]       min_frames,
 
   // Block handshake with the sequencer
   input  logic              load_start,
@@ -25,6 +26,7 @@ module feature_ingest (
   output logic              block_final,
   output logic [13:0]       utterance_frames,
   output logic [8:0]        utterance_channels,
+  output logic              utterance_short,
 
   // Activation buffer 0 write port
   output logic              writing,
@@ -168,6 +170,23 @@ module feature_ingest (
   end
 
   assign utterance_channels = {channel_beats, 3'b000};
+
+  // ----------------------------------------------------------------------------
+  // Minimum length
+  // ----------------------------------------------------------------------------
+
+  logic [13:0] utterance_min_frames;
+
+  always_ff @(posedge clk) begin
+    if (opening) begin
+      utterance_min_frames <= min_frames;
+    end
+  end
+
+  // Settled long before the decision, which follows the statistics pass
+  always_ff @(posedge clk) begin
+    utterance_short <= utterance_frames < utterance_min_frames;
+  end
 
   // ----------------------------------------------------------------------------
   // Beat registers and block events

@@ -69,6 +69,7 @@ module moira_sve #(
   // ----------------------------------------------------------------------------
 
   logic        cross_req;
+  logic        cross_reset;
   logic        cross_we;
   logic [11:0] cross_addr;
   logic [31:0] cross_wdata;
@@ -91,6 +92,7 @@ module moira_sve #(
     .reg_ack     (reg_ack),
     .reg_rdata   (reg_rdata),
     .cross_req   (cross_req),
+    .cross_reset (cross_reset),
     .cross_we    (cross_we),
     .cross_addr  (cross_addr),
     .cross_wdata (cross_wdata),
@@ -103,6 +105,7 @@ module moira_sve #(
     .rst          (rst),
     .test_mode    (test_mode),
     .cross_req    (cross_req),
+    .cross_reset  (cross_reset),
     .cross_we     (cross_we),
     .cross_addr   (cross_addr),
     .cross_wdata  (cross_wdata),
@@ -129,6 +132,7 @@ module moira_sve #(
   logic [4:0]        error_events;
   logic              busy;
   logic              result_sent;
+  logic [13:0]       min_frames;
 
   config_regs u_config_regs (
     .clk             (clk),
@@ -146,6 +150,7 @@ module moira_sve #(
     .desc_shift      (desc_shift),
     .thresholds      (thresholds),
     .norms           (norms),
+    .min_frames      (min_frames),
     .enroll_wr_valid (enroll_wr_valid),
     .enroll_wr_ready (enroll_wr_ready),
     .enroll_wr_addr  (enroll_wr_addr),
@@ -167,6 +172,7 @@ module moira_sve #(
   logic         block_final;
   logic [13:0]  utterance_frames;
   logic [8:0]   utterance_channels;
+  logic         utterance_short;
   logic         ingest_writing;
   logic         ingest_write;
   logic [7:0]   ingest_addr;
@@ -181,6 +187,7 @@ module moira_sve #(
     .feat_tvalid        (feat_tvalid),
     .feat_tready        (feat_tready),
     .feat_channels      (feat_channels),
+    .min_frames         (min_frames),
     .load_start         (load_start),
     .utterance_start    (utterance_start),
     .speaker            (speaker),
@@ -189,6 +196,7 @@ module moira_sve #(
     .block_final        (block_final),
     .utterance_frames   (utterance_frames),
     .utterance_channels (utterance_channels),
+    .utterance_short    (utterance_short),
     .writing            (ingest_writing),
     .abuf_write         (ingest_write),
     .abuf_addr          (ingest_addr),
@@ -678,6 +686,7 @@ module moira_sve #(
     .emb_index        (emb_index),
     .emb_last         (emb_last),
     .speaker          (speaker),
+    .utterance_short  (utterance_short),
     .thresholds       (thresholds),
     .norms            (norms),
     .enroll_wr_valid  (enroll_wr_valid),
@@ -707,6 +716,7 @@ module moira_sve #(
   result_stream u_result_stream (
     .clk         (clk),
     .rst         (rst),
+    .rst_n       (rst_n),
     .test_mode   (test_mode),
     .beat_valid  (beat_valid),
     .beat_ready  (beat_ready),

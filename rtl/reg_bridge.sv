@@ -10,6 +10,7 @@ module reg_bridge (
 
   // Crossing from the configuration domain
   input  logic        cross_req,
+  input  logic        cross_reset,
   input  logic        cross_we,
   input  logic [11:0] cross_addr,
   input  logic [31:0] cross_wdata,
@@ -38,34 +39,79 @@ module reg_bridge (
   );
 
   // ----------------------------------------------------------------------------
+  // Configuration reset synchronizer
+  // ----------------------------------------------------------------------------
+
+  logic port_reset;
+
+  sync_2ff u_port_reset_sync (
+    .clk (clk),
+    .d   (cross_reset),
+    .q   (port_reset)
+  );
+
+  // ----------------------------------------------------------------------------
   // Access state
   // ----------------------------------------------------------------------------
 
-  // access_valid and cross_ack are the whole state. A request still raised
-  // after a core reset is taken again, so the access is repeated on the
-  // reset values.
+  // access_valid and cross_ack are the handshake state. A request still
+  // raised after a core reset is taken again, so the access is repeated on
+  // the reset values.
+  logic repeat_write;
   logic start;
+  logic repeat_start;
   logic done;
+  logic [7:0] ack_trail;
 
-  assign start = req_sync & ~access_valid & ~cross_ack;
-  assign done  = access_valid & access_ready;
+  assign start        = req_sync & ~access_valid & ~cross_ack & ~repeat_write;
+  assign repeat_start = repeat_write & ~access_valid;
+  assign done         = access_valid & access_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
       cross_ack    <= 1'b0;
+      ack_trail    <= 8'd0;
     end else begin
-      if (start) begin
+      if (start | repeat_start) begin
         access_valid <= 1'b1;
       end else if (done) begin
         access_valid <= 1'b0;
       end
 
-      if (done) begin
+      if (done & ~repeat_write) begin
         cross_ack <= 1'b1;
       end else if (~req_sync) begin
         cross_ack <= 1'b0;
       end
+
+      ack_trail <= {ack_trail[6:0], cross_ack};
+    end
+  end
+
+  // ----------------------------------------------------------------------------
+  // Repeat of a write across a core reset
+  // ----------------------------------------------------------------------------
+
+  // The requester samples reg_ack up to one cfg_clk cycle after the port
+  // has seen cross_ack, and a core reset in that time clears what the write
+  // set. A write acknowledged within 8 clk cycles of the reset is therefore
+  // performed again after it from the held fields, without a second
+  // acknowledge. The flag survives the core reset; a configuration reset
+  // clears it, which also gives it a value at power-up.
+  logic acknowledged_write;
+
+  assign acknowledged_write = access_we & (cross_ack | (|ack_trail));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      if (port_reset) begin
+        repeat_write <= 1'b0;
+      end else if (acknowledged_write) begin
+        repeat_write <= 1'b1;
+      end
+    end else if (done) begin
+      repeat_write <= 1'b0;
     end
   end
 
@@ -73,11 +119,13 @@ module reg_bridge (
   // Held request and read data
   // ----------------------------------------------------------------------------
 
+  // The held fields keep their value through a core reset for the repeat,
+  // and load during a configuration reset only, to start defined.
   logic request_clk;
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (start | rst),
+    .enable      (start | (rst & port_reset)),
     .test_enable (test_mode),
     .gated_clk   (request_clk)
   );

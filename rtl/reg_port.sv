@@ -17,6 +17,7 @@ module reg_port (
 
   // Crossing to the core domain
   output logic        cross_req,
+  output logic        cross_reset,
   output logic        cross_we,
   output logic [11:0] cross_addr,
   output logic [31:0] cross_wdata,
@@ -40,15 +41,17 @@ module reg_port (
   // Handshake state
   // ----------------------------------------------------------------------------
 
-  // cross_req and reg_ack are the whole state: idle (0, 0), request (1, 0)
-  // and acknowledge (0, 1). The core's acknowledge must be low before a new
-  // request starts, which also covers a request cut short by a reset here.
+  // cross_req and reg_ack are the handshake state: idle (0, 0), request
+  // (1, 0) and acknowledge (0, 1). The core's acknowledge must be low before
+  // a new request starts, which also covers a request cut short by a reset
+  // here.
   logic idle;
   logic start;
   logic done;
+  logic answered;
 
   assign idle  = ~cross_req & ~reg_ack;
-  assign start = idle & reg_req & ~ack_sync;
+  assign start = idle & reg_req & ~ack_sync & ~answered;
   assign done  = cross_req & ack_sync;
 
   always_ff @(posedge clk) begin
@@ -69,6 +72,21 @@ module reg_port (
       end
     end
   end
+
+  // A request stays answered until reg_req is seen low. The flag is kept
+  // through a configuration reset, so a request that was acknowledged before
+  // the reset and is still raised after it is not taken as a new one.
+  always_ff @(posedge clk) begin
+    if (done & ~rst) begin
+      answered <= 1'b1;
+    end else if (~reg_req) begin
+      answered <= 1'b0;
+    end
+  end
+
+  // The core repeats no write across its own reset while this half is in
+  // reset
+  assign cross_reset = rst;
 
   // ----------------------------------------------------------------------------
   // Request and read data registers

@@ -15,6 +15,7 @@ module scoring_unit (
   input  logic [3:0]       emb_index,
   input  logic             emb_last,
   input  logic [3:0]       speaker,
+  input  logic             utterance_short,
 
   // Speaker parameters
   input  logic [16*16-1:0] thresholds,
@@ -157,7 +158,7 @@ module scoring_unit (
       beat_last     <= 1'b0;
       beat_index    <= beat_index + 4'd1;
     end else begin
-      beat_data     <= {accepted, 3'd0, speaker, 2'd0, norm_e, {8{dot[23]}}, dot};
+      beat_data     <= {accepted, utterance_short, 2'd0, speaker, 2'd0, norm_e, {8{dot[23]}}, dot};
       beat_last     <= 1'b1;
     end
   end

@@ -32,6 +32,7 @@ module moira_sve_tb;
   localparam logic [11:0] REG_ERROR         = 12'h002;
   localparam logic [11:0] REG_RESULTS       = 12'h003;
   localparam logic [11:0] REG_FEAT_CHANNELS = 12'h004;
+  localparam logic [11:0] REG_MIN_FRAMES    = 12'h005;
   localparam logic [11:0] REG_LAYER_DESC    = 12'h010;
   localparam logic [11:0] REG_THRESHOLD     = 12'h020;
   localparam logic [11:0] REG_NORM          = 12'h030;
@@ -195,8 +196,12 @@ module moira_sve_tb;
 
   logic [64:0] expect_beats [EXPECT_DEPTH];
 
+  // MIN_FRAMES that each utterance copies at its first beat, for rescore
+  int expect_min_frames [MAX_UTTERANCES];
+
   // Configuration written by regs.hex
   logic [31:0] case_feat_channels = 32'd80;
+  logic [31:0] case_min_frames    = 32'd0;
   logic [31:0] case_descriptor [6];
   logic [31:0] case_threshold  [SPEAKERS];
   logic [31:0] case_norm       [SPEAKERS];
@@ -296,6 +301,7 @@ module moira_sve_tb;
 
     // Register writes, applied as the engine applies them
     case_feat_channels = 32'd80;
+    case_min_frames    = 32'd0;
     case_descriptor[0] = 32'h0000_2005;
     case_descriptor[1] = 32'h0000_2003;
     case_descriptor[2] = 32'h0000_2003;
@@ -318,6 +324,8 @@ module moira_sve_tb;
       data    = regs_file[index][31:0];
       if (address == int'(REG_FEAT_CHANNELS))
         case_feat_channels = data & 32'h1FF;
+      else if (address == int'(REG_MIN_FRAMES))
+        case_min_frames = data & 32'h3FFF;
       else if (address >= int'(REG_LAYER_DESC) && address < int'(REG_LAYER_DESC) + 6)
         case_descriptor[address - int'(REG_LAYER_DESC)] = data & 32'h001F_3F07;
       else if (address >= int'(REG_THRESHOLD) && address < int'(REG_THRESHOLD) + SPEAKERS)
@@ -348,6 +356,15 @@ module moira_sve_tb;
     end
     if (case_feat_channels % 8 != 0 || case_feat_channels < 8 || case_feat_channels > 256)
       fail($sformatf("case %s: FEAT_CHANNELS %0d", name, case_feat_channels));
+
+    // SHORT in expect.hex against the case's MIN_FRAMES
+    for (int u = 0; u < utterance_count; u++) begin
+      expect_min_frames[u] = int'(case_min_frames);
+      if (expect_file[PACKET_BEATS * u + 16][62] !== (utterance_frames[u] < int'(case_min_frames)) ||
+          expect_file[PACKET_BEATS * u + 16][63:62] === 2'b11)
+        fail($sformatf("case %s: utterance %0d of %0d frames has decision bits %b with MIN_FRAMES %0d", name, u,
+                       utterance_frames[u], expect_file[PACKET_BEATS * u + 16][63:62], case_min_frames));
+    end
     beats_per_frame = int'(case_feat_channels) / 8;
 
     // Tile sequence, checked against the descriptors
@@ -406,7 +423,8 @@ module moira_sve_tb;
   endfunction
 
   // Rebuilds the packet of utterance u for a projection of projection_tiles
-  // tiles and the bench's present vectors and thresholds
+  // tiles, the bench's present vectors and thresholds and the utterance's
+  // entry of expect_min_frames
   function automatic void rescore(input int u, input int projection_tiles);
     logic [63:0]  decision;
     int           speaker;
@@ -415,6 +433,7 @@ module moira_sve_tb;
     logic [127:0] left;
     logic [127:0] right;
     logic         accept;
+    logic         short;
     logic [63:0]  word;
 
     decision = expect_file[PACKET_BEATS * u + 16][63:0];
@@ -435,7 +454,9 @@ module moira_sve_tb;
     left   = 128'(dot * dot) << 16;
     right  = 128'(case_threshold[speaker][15:0]) * 128'(energy) * 128'(case_norm[speaker][21:0]);
     accept = (dot > 0) && (left >= right);
-    expect_beats[PACKET_BEATS * u + 16] = {1'b1, accept, 3'b000, 4'(speaker), 2'b00, 22'(energy), 32'(dot)};
+    short  = utterance_frames[u] < expect_min_frames[u];
+    expect_beats[PACKET_BEATS * u + 16] = {1'b1, accept & ~short, short, 2'b00, 4'(speaker), 2'b00, 22'(energy),
+                                           32'(dot)};
   endfunction
 
   // --------------------------------------------------------------------------
@@ -944,12 +965,16 @@ module moira_sve_tb;
                      what, address, data, expected, mask));
   endtask
 
-  // All writes of regs.hex; the first is raised at once when the port is held
-  task automatic program_registers(input bit port_held);
+  // All writes of regs.hex; the first is raised at once when the port is
+  // held. keep_min_frames leaves out the MIN_FRAMES write.
+  task automatic program_registers(input bit port_held, input bit keep_min_frames = 1'b0);
     logic [31:0] unused;
     bit          completed;
     for (int index = 0; index < regs_count; index++) begin
-      if (index == 0 && port_held) begin
+      if (keep_min_frames && regs_file[index][43:32] == REG_MIN_FRAMES) begin
+        if (index == 0 && port_held)
+          reg_release();
+      end else if (index == 0 && port_held) begin
         reg_transfer(1'b1, regs_file[index][43:32], regs_file[index][31:0], 1'b0, unused, completed);
         reg_release();
         if (!completed)
@@ -1225,7 +1250,8 @@ module moira_sve_tb;
     int          threshold_speaker;
     int          descriptor_utterance;
     int          counted;
-    logic [11:0] unlisted[8];
+    int          minimum;
+    logic [11:0] unlisted[15];
 
     if (utterance_count < 8)
       fail("case too small for the register run");
@@ -1243,6 +1269,8 @@ module moira_sve_tb;
         fail("register run: the speaker of utterance 6 occurs before it");
     if (projection_tiles < 2)
       fail("register run: the case needs two projection tiles");
+    if (!(utterance_frames[4] <= utterance_frames[3] && utterance_frames[3] < int'(case_min_frames)))
+      fail("register run: the case needs utterances 3 and 4 below MIN_FRAMES, with 4 no longer than 3");
 
     power_on_reset();
 
@@ -1255,6 +1283,7 @@ module moira_sve_tb;
     reg_check(REG_ERROR,         32'h0,      '1, "ERROR at reset");
     reg_check(REG_RESULTS,       32'h0,      '1, "RESULTS at reset");
     reg_check(REG_FEAT_CHANNELS, 32'd80,     '1, "FEAT_CHANNELS at reset");
+    reg_check(REG_MIN_FRAMES,    32'h0,      '1, "MIN_FRAMES at reset");
     reg_check(REG_LAYER_DESC + 0, 32'h2005,  '1, "L1 descriptor at reset");
     reg_check(REG_LAYER_DESC + 1, 32'h2003,  '1, "L2 descriptor at reset");
     reg_check(REG_LAYER_DESC + 2, 32'h2003,  '1, "L3 descriptor at reset");
@@ -1266,12 +1295,26 @@ module moira_sve_tb;
       reg_check(REG_NORM + 12'(s),      32'h0, '1, "NORM at reset");
     end
 
-    // Unlisted addresses, the write-only region and unused bits
-    unlisted = '{12'h005, 12'h00F, 12'h016, 12'h01F, 12'h040, 12'h3FF, 12'h600, 12'hFFF};
+    // MIN_FRAMES and FEAT_CHANNELS written in turn, so that a write enable
+    // shared by the two shows
+    reg_write(REG_MIN_FRAMES,    32'h0000_2AAA);
+    reg_check(REG_FEAT_CHANNELS, 32'd80,        '1, "FEAT_CHANNELS after a MIN_FRAMES write");
+    reg_write(REG_FEAT_CHANNELS, 32'h0000_0155);
+    reg_check(REG_MIN_FRAMES,    32'h0000_2AAA, '1, "MIN_FRAMES after a FEAT_CHANNELS write");
+    reg_write(REG_MIN_FRAMES,    32'h0000_1555);
+    reg_check(REG_FEAT_CHANNELS, 32'h0000_0155, '1, "FEAT_CHANNELS after a second MIN_FRAMES write");
+    reg_check(REG_MIN_FRAMES,    32'h0000_1555, '1, "MIN_FRAMES after a second write");
+
+    // Unlisted addresses, the write-only region and unused bits. The free
+    // indices one bit away from MIN_FRAMES come first.
+    unlisted = '{12'h006, 12'h007, 12'h00D, 12'h045, 12'h085, 12'h105, 12'h205, 12'h805,
+                 12'h00F, 12'h016, 12'h01F, 12'h040, 12'h3FF, 12'h600, 12'hFFF};
     foreach (unlisted[index]) begin
       reg_write(unlisted[index], 32'hFFFF_FFFF);
       reg_check(unlisted[index], 32'h0, '1, "unlisted address");
     end
+    reg_check(REG_MIN_FRAMES,    32'h0000_1555, '1, "MIN_FRAMES after writes to unlisted addresses");
+    reg_check(REG_FEAT_CHANNELS, 32'h0000_0155, '1, "FEAT_CHANNELS after writes to unlisted addresses");
     reg_check(REG_ENROLL,          32'h0, '1, "ENROLL region");
     reg_check(REG_ENROLL + 12'h1FF, 32'h0, '1, "ENROLL region");
     reg_write(REG_ID,      32'h0);
@@ -1281,10 +1324,12 @@ module moira_sve_tb;
     reg_check(REG_STATUS,  32'h0,    '1, "STATUS after a write");
     reg_check(REG_RESULTS, 32'h0,    '1, "RESULTS after a write");
     reg_write(REG_FEAT_CHANNELS,  32'hFFFF_FFFF);
+    reg_write(REG_MIN_FRAMES,     32'hFFFF_FFFF);
     reg_write(REG_LAYER_DESC + 2, 32'hFFFF_FFFF);
     reg_write(REG_THRESHOLD + 3,  32'hFFFF_FFFF);
     reg_write(REG_NORM + 3,       32'hFFFF_FFFF);
     reg_check(REG_FEAT_CHANNELS,  32'h0000_01FF, '1, "FEAT_CHANNELS unused bits");
+    reg_check(REG_MIN_FRAMES,     32'h0000_3FFF, '1, "MIN_FRAMES unused bits");
     reg_check(REG_LAYER_DESC + 2, 32'h001F_3F07, '1, "descriptor unused bits");
     reg_check(REG_THRESHOLD + 3,  32'h0000_FFFF, '1, "THRESHOLD unused bits");
     reg_check(REG_NORM + 3,       32'h003F_FFFF, '1, "NORM unused bits");
@@ -1296,6 +1341,7 @@ module moira_sve_tb;
     for (int index = 0; index < 6; index++)
       reg_check(REG_LAYER_DESC + 12'(index), case_descriptor[index], '1, "descriptor as written");
     reg_check(REG_FEAT_CHANNELS, case_feat_channels, '1, "FEAT_CHANNELS as written");
+    reg_check(REG_MIN_FRAMES,    case_min_frames,    '1, "MIN_FRAMES as written");
 
     // W1C on a discarded beat
     @(negedge clk);
@@ -1314,6 +1360,7 @@ module moira_sve_tb;
     weight_skip[skip_key(first_block[descriptor_utterance], tile_count - 1)] = 1'b1;
     if (projection_tiles != 2 || utterance_blocks[descriptor_utterance] != 1)
       fail("register run: the descriptor test needs two P tiles and one block");
+    expect_min_frames[descriptor_utterance] = utterance_frames[descriptor_utterance];
     rescore(descriptor_utterance, 1);
 
     weight_enable = 1'b1;
@@ -1348,19 +1395,30 @@ module moira_sve_tb;
         wait_packets(2);
         reg_check(REG_RESULTS, 32'd2, '1, "RESULTS after two packets");
 
-        // Descriptor written inside utterance 3 applies to utterance 4
+        // Descriptor and MIN_FRAMES written inside utterance 3 apply to
+        // utterance 4. MIN_FRAMES becomes utterance 4's length, so utterance
+        // 3 stays SHORT and utterance 4 is not.
         wait_utterance_beats(3, 1, 1);
         reg_write(REG_LAYER_DESC + 5, (case_descriptor[5] & ~32'h3F00) | 32'h0100);
+        reg_write(REG_MIN_FRAMES, 32'(utterance_frames[descriptor_utterance]));
         @(negedge clk);
-        $display("P descriptor with one tile acknowledged at cycle %0d, utterance 3 started at cycle %0d",
-                 cycle, utterance_cycle[3]);
+        $display("P descriptor with one tile and MIN_FRAMES %0d acknowledged at cycle %0d, utterance 3 started at cycle %0d",
+                 utterance_frames[descriptor_utterance], cycle, utterance_cycle[3]);
         if (utterance_starts[4] != 0)
           fail("register run: utterance 4 started before the descriptor write");
         push_utterance(4);
+
+        // MIN_FRAMES 0 from utterance 5 on
         wait_utterance_beats(4, 1, 1);
         reg_write(REG_LAYER_DESC + 5, case_descriptor[5]);
+        reg_write(REG_MIN_FRAMES, 32'h0);
         @(negedge clk);
-        $display("P descriptor restored at cycle %0d, utterance 4 started at cycle %0d", cycle, utterance_cycle[4]);
+        $display("P descriptor and MIN_FRAMES 0 written at cycle %0d, utterance 4 started at cycle %0d", cycle,
+                 utterance_cycle[4]);
+        if (utterance_starts[5] != 0)
+          fail("register run: utterance 5 started before the MIN_FRAMES write");
+        for (int u = 5; u < utterance_count; u++)
+          expect_min_frames[u] = 0;
 
         // THRESHOLD written inside utterance 5 applies at its decision
         case_threshold[threshold_speaker] = case_threshold[threshold_speaker] + 32'd1;
@@ -1382,7 +1440,8 @@ module moira_sve_tb;
     $display("ENROLL writes during scoring: reg_ack after %0d to %0d cfg_clk cycles", enroll_latency_min, enroll_latency_max);
 
     // Utterance 6 is scored against the rewritten vector
-    rescore(6, projection_tiles);
+    for (int u = 6; u < utterance_count; u++)
+      rescore(u, projection_tiles);
     @(negedge clk);
     for (int u = 6; u < utterance_count; u++)
       push_utterance(u);
@@ -1390,7 +1449,11 @@ module moira_sve_tb;
     if (weight_sequence <= first_block[descriptor_utterance])
       fail("register run: the weight source never reached the shortened block");
 
-    run_enroll_collisions(projection_tiles);
+    minimum = 0;
+    run_enroll_collisions(projection_tiles, minimum);
+    run_min_frames_collisions(projection_tiles, minimum);
+    run_min_frames_sweep(projection_tiles, minimum);
+    reg_check(REG_MIN_FRAMES, 32'(minimum), '1, "MIN_FRAMES after the sweep");
     finish_run(32'h0, packets_done);
   endtask
 
@@ -1421,12 +1484,27 @@ module moira_sve_tb;
     return dot;
   endfunction
 
-  // First cycle, at a falling edge, in which embedding beat index is offered
+  // First cycle, at a falling edge, in which result beat index is offered
   task automatic wait_embedding_beat(input int index, output longint seen);
     while (!(res_tvalid && sink_beat == index))
       @(negedge clk);
     seen = cycle;
   endtask
+
+  // A cfg_clk edge at least lead clk cycles ahead and away from any clk
+  // edge, for a request, and the clk edge at which the core performs it
+  function automatic void plan_request(input int lead, output longint request_edge, output longint access_edge);
+    request_edge = cfg_cycle + 1 + longint'(lead * clk_period_ps / CFG_PERIOD_PS);
+    access_edge  = 0;
+    while (access_edge == 0) begin
+      request_edge++;
+      access_edge = clk_edge_after(cfg_edge_ps(request_edge));
+    end
+
+    // Two synchronizer flops and the access register put the access
+    // at the fourth clk edge after the cfg_clk edge of the request
+    access_edge += 3;
+  endfunction
 
   // ENROLL words completed in the cycle of a scoring read. Holding the last
   // beat of the last P tile makes the vector read follow its release by a
@@ -1436,7 +1514,7 @@ module moira_sve_tb;
   // write.
   localparam int COLLISION_ATTEMPTS = 5;
 
-  task automatic run_enroll_collisions(input int projection_tiles);
+  task automatic run_enroll_collisions(input int projection_tiles, input int minimum);
     int          carrier[2];
     int          offsets[COLLISION_ATTEMPTS];
     int          u;
@@ -1465,6 +1543,7 @@ module moira_sve_tb;
     for (int k = 0; k <= COLLISION_ATTEMPTS + 1; k++) begin
       u    = carrier[k % 2];
       next = carrier[(k + 1) % 2];
+      expect_min_frames[u] = minimum;
       rescore(u, projection_tiles);
       if (k <= COLLISION_ATTEMPTS) begin
         weight_hold_beat  = tile_start[tile_count - 1] + tile_length[tile_count - 1] - 1;
@@ -1501,16 +1580,7 @@ module moira_sve_tb;
           fail("register run: first ENROLL half lost");
 
         // Request edge far enough ahead for the release
-        request_edge = cfg_cycle + 1 + longint'((latency + 40) * clk_period_ps / CFG_PERIOD_PS);
-        access_edge  = 0;
-        while (access_edge == 0) begin
-          request_edge++;
-          access_edge = clk_edge_after(cfg_edge_ps(request_edge));
-        end
-
-        // Two synchronizer flops and the access register put the access
-        // at the fourth clk edge after the cfg_clk edge of the request
-        access_edge  += 3;
+        plan_request(latency + 40, request_edge, access_edge);
         release_cycle = access_edge + 1 - latency + offsets[k - 1];
         fork
           begin
@@ -1541,13 +1611,128 @@ module moira_sve_tb;
              latency);
   endtask
 
+  // MIN_FRAMES written in the cycle of a decision. The same carriers and
+  // held weight beat time each write to land from 2 cycles before to 2
+  // cycles after the clk edge that forms the decision beat. Each write
+  // would flip that decision's SHORT bit, which must keep the value copied
+  // at the first beat, and the next carrier must use the new value.
+  task automatic run_min_frames_collisions(input int projection_tiles, inout int minimum);
+    int          carrier[2];
+    int          offsets[COLLISION_ATTEMPTS];
+    int          u;
+    int          base;
+    int          latency;
+    int          written;
+    longint      release_cycle;
+    longint      result_cycle;
+    longint      request_edge;
+    longint      access_edge;
+    logic [31:0] unused;
+    bit          completed;
+
+    carrier = '{0, 6};
+    offsets = '{0, -1, 1, -2, 2};
+    base    = packets_done;
+    latency = 0;
+    for (int k = 0; k <= COLLISION_ATTEMPTS + 1; k++) begin
+      u = carrier[k % 2];
+      expect_min_frames[u] = minimum;
+      rescore(u, projection_tiles);
+      if (k <= COLLISION_ATTEMPTS) begin
+        weight_hold_beat  = tile_start[tile_count - 1] + tile_length[tile_count - 1] - 1;
+        weight_hold_armed = 1'b1;
+      end
+      @(negedge clk);
+      push_utterance(u);
+      if (k > COLLISION_ATTEMPTS) begin
+        wait_packets(base + k + 1);
+        continue;
+      end
+
+      while (!weight_held || sink_beat != projection_tiles - 1)
+        @(negedge clk);
+      wait_cycles(100);
+
+      // Decision beat offered a fixed number of cycles after the release
+      if (k == 0) begin
+        release_cycle     = cycle;
+        weight_hold_armed = 1'b0;
+        wait_embedding_beat(PACKET_BEATS - 1, result_cycle);
+        latency = int'(result_cycle - release_cycle);
+      end else begin
+        written = (utterance_frames[u] < minimum) ? utterance_frames[u] : utterance_frames[u] + 1;
+        reg_acquire();
+        plan_request(latency + 40, request_edge, access_edge);
+        release_cycle = access_edge + 1 - latency + offsets[k - 1];
+        fork
+          begin
+            while (cycle < release_cycle)
+              @(negedge clk);
+            if (cycle != release_cycle)
+              fail("register run: the weight beat release came too late");
+            weight_hold_armed = 1'b0;
+            wait_embedding_beat(PACKET_BEATS - 1, result_cycle);
+            if (result_cycle - release_cycle != longint'(latency))
+              fail($sformatf("register run: decision beat after %0d cycles, %0d when measured",
+                             result_cycle - release_cycle, latency));
+          end
+          begin
+            while (cfg_cycle < request_edge - 1)
+              @(negedge cfg_clk);
+            reg_transfer(1'b1, REG_MIN_FRAMES, 32'(written), 1'b0, unused, completed);
+            reg_release();
+            if (!completed)
+              fail("register run: MIN_FRAMES write timed onto a decision lost");
+          end
+        join
+        minimum = written;
+      end
+
+      wait_packets(base + k + 1);
+    end
+    $display("MIN_FRAMES written at offsets -2 to 2 cycles from a decision, %0d cycles after the held weight beat",
+             latency);
+  endtask
+
+  // MIN_FRAMES values that reach every bit of the length comparison. The
+  // one-frame carrier is SHORT under 2^k + 1 for k = 1 to 13 and the
+  // two-frame carrier under 3, so a lost bit of MIN_FRAMES shows. Each
+  // carrier meets a MIN_FRAMES equal to its length, so an extra bit shows.
+  localparam int SWEEP_STEPS = 16;
+
+  task automatic run_min_frames_sweep(input int projection_tiles, inout int minimum);
+    int carrier[SWEEP_STEPS];
+    int value[SWEEP_STEPS];
+    int base;
+
+    if (utterance_frames[0] != 1 || utterance_frames[6] != 2)
+      fail("register run: the sweep needs utterance 0 of one frame and utterance 6 of two");
+    carrier = '{0, 6, 6, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 0};
+    value   = '{1, 2, 3, 3, 5, 9, 17, 33, 65, 129, 257, 513, 1025, 2049, 4097, 8193};
+
+    base = packets_done;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      reg_write(REG_MIN_FRAMES, 32'(value[step]));
+      expect_min_frames[carrier[step]] = value[step];
+      rescore(carrier[step], projection_tiles);
+      @(negedge clk);
+      push_utterance(carrier[step]);
+      wait_packets(base + step + 1);
+    end
+    minimum = value[SWEEP_STEPS - 1];
+  endtask
+
   // Core resets in mid-traffic, with register accesses across them
   task automatic run_core_reset();
     logic [31:0] data;
     bit          completed;
+    int          projection_tiles;
 
     if (utterance_count < 5 || utterance_frames[2] < 16)
       fail("case too small for the core reset run");
+    if (case_min_frames == 0 || utterance_frames[3] >= int'(case_min_frames))
+      fail("core reset run: the case needs MIN_FRAMES above the length of utterance 3");
+    projection_tiles = int'(case_descriptor[5][13:8]);
     result_stall_percent = 30;
     power_on_reset();
     program_registers(1'b1);
@@ -1573,8 +1758,15 @@ module moira_sve_tb;
           fail("write raised during the core reset lost");
       end
     join
-    program_registers(1'b0);
+    // The reset cleared MIN_FRAMES, and utterances 3 and 4 run with it at 0
+    reg_check(REG_MIN_FRAMES, 32'h0, '1, "MIN_FRAMES after a core reset");
+    program_registers(1'b0, 1'b1);
     reg_check(REG_THRESHOLD + 12'd9, 32'h0000_5A3C, '1, "write raised during the core reset");
+    reg_check(REG_MIN_FRAMES,        32'h0,         '1, "MIN_FRAMES left at its reset value");
+    for (int u = 3; u <= 4; u++) begin
+      expect_min_frames[u] = 0;
+      rescore(u, projection_tiles);
+    end
     next_utterance = 3;
     recover_after_reset(2);
 
@@ -1586,6 +1778,10 @@ module moira_sve_tb;
     core_reset_begin();
     core_reset_end();
     program_registers(1'b0);
+    for (int u = 3; u <= 4; u++) begin
+      expect_min_frames[u] = int'(case_min_frames);
+      rescore(u, projection_tiles);
+    end
     recover_after_reset(2);
 
     // Reset 3 inside a result packet held by res_tready, with a read raised
@@ -1719,6 +1915,7 @@ module moira_sve_tb;
 
     wait_packets(utterance_count);
     reg_check(REG_FEAT_CHANNELS, case_feat_channels, '1, "FEAT_CHANNELS kept through configuration resets");
+    reg_check(REG_MIN_FRAMES,    case_min_frames,    '1, "MIN_FRAMES kept through configuration resets");
     for (int index = 0; index < 6; index++)
       reg_check(REG_LAYER_DESC + 12'(index), case_descriptor[index], '1, "descriptor kept through configuration resets");
     for (int s = 0; s < SPEAKERS; s++)
@@ -1849,8 +2046,15 @@ module moira_sve_tb;
         result_stalls = 30 + $urandom_range(50);
         $display("gaps: features %0d%%, weights %0d%%, res_tready low %0d%%", feature_gaps, weight_gaps, result_stalls);
 
-        // The decision beat waits behind a full skid buffer
+        // The decision beat waits behind a full skid buffer. Then the
+        // decision beats of utterances 5 (accept) and 6 (SHORT, accept
+        // masked) pass through the skid buffer.
+        if (utterance_count < 7 || expect_file[PACKET_BEATS * 5 + 16][63:62] !== 2'b10 ||
+            expect_file[PACKET_BEATS * 6 + 16][62] !== 1'b1)
+          fail("stalls run: the case needs utterance 5 accepted and utterance 6 SHORT");
         pause_results(2, 14, 400);
+        pause_results(5, 15, 300);
+        pause_results(6, 15, 300);
         run_stream(feature_gaps, weight_gaps, result_stalls);
         finish_run(32'h0, utterance_count);
       end
