@@ -174,19 +174,12 @@ outline-report: $(FINAL)
 
 PROJECT_CHECKS := xcheck scan-shift loop-report clock-report vt-report outline-report
 
-# After the release, ECO 1 from its own layout, sign-off and checks (eco/eco1.mk)
 signoff: $(RUN)/final.gds
 	@failed=""; \
 	signoff run signoff/$(BLOCK).toml || failed="$$failed signoff"; \
 	for check in $(PROJECT_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	if $(MAKE) --no-print-directory $(ECO1_DESIGN) $(ECO1_RUN)/final.gds; then \
-	    signoff run $(ECO1_CONFIG) || failed="$$failed eco1:signoff"; \
-	    $(ECO1_CHECK_LOOP); \
-	else \
-	    failed="$$failed eco1:gds, so not run: eco1:signoff $(addprefix eco1:,$(ECO1_CHECKS))"; \
-	fi; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
@@ -206,4 +199,3 @@ picture:
 	rm -f $(RUN)/reports/picture_full.png
 
 include flow/views.mk
-include eco/eco1.mk

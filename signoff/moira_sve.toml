@@ -114,6 +114,11 @@ from   = ["u_reg_bridge.cross_ack"]
 reason = "register acknowledge level, synchronized in the configuration domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_reset_sync.q"]
+reason = "configuration reset level, synchronized in the core domain, where it clears the repeat of a write"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.cross_we", "u_reg_port.cross_addr", "u_reg_port.cross_wdata"]
 reason = "held while the request is raised and captured on the synchronized request"
