@@ -242,21 +242,25 @@ each output with no more.
 
 Each reset is synchronized inside the macro and may be driven
 asynchronously. ``rst_n`` must be held low for at least 32 clk cycles and
-``cfg_rst_n`` for at least 8 cfg_clk cycles. Inside the macro, the wire
-from each reset pin to its synchronizer is bounded to one period of the
+``cfg_rst_n`` for at least 8 cfg_clk cycles. At power-up, rst_n must stay
+low until cfg_rst_n has been low for 8 cfg_clk cycles with cfg_clk
+running. Inside the macro, the wires
+from each reset pin to its synchronizer, and from ``rst_n`` through the
+gate of ``res_tvalid`` to that port, are bounded to one period of the
 reset's clock.
 
 ``rst_n`` is the ARESETn of the feature, weight and result streams. The
 feature source, the weight source and the result sink must therefore be
-reset together with the macro's core. While the core is in reset,
-``feat_tready``, ``wgt_tready`` and ``res_tvalid`` are 0 and register
-accesses wait. A core reset abandons the utterance in flight without a
+reset together with the macro's core. ``res_tvalid`` is 0 from the fall
+of ``rst_n``, through a gate from the pin, and ``feat_tready`` and
+``wgt_tready`` are 0 while the core is in reset. Register accesses wait
+for the end of a core reset. A core reset abandons the utterance in flight without a
 result packet. After it the macro discards feature beats until a start of
 utterance and expects L1 tile 0 on the weight stream.
 
 ``cfg_rst_n`` clears only the register port. The core keeps computing and
 keeps its registers. A register access that meets either reset behaves as
-the interface specification, section 8 states.
+the interface specification, sections 7 and 8 state.
 
 7 Weight source
 ===============

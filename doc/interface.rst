@@ -13,10 +13,8 @@ vectors and their norms. This document defines what is seen at the ports
 and in the registers. It is the reference for the testbench and the
 reference model.
 
-This document describes ECO 1 (release 1.3), which adds a minimum
-utterance length to the released design, release 1.2. Each addition is
-marked as ECO 1 where it is described, and section 9 lists every
-difference from release 1.2.
+This document describes release 1.3. Section 9 lists where it differs
+from release 1.2.
 
 All multi-byte fields are little-endian. Byte k of a 64-bit beat occupies
 bits [8k+7:8k]. INT8 values are two's complement.
@@ -28,8 +26,9 @@ bits [8k+7:8k]. INT8 values are two's complement.
 -------------
 
 The ports of ``moira_sve`` are listed in the following table. Every stream
-input and output is registered at the port. The column "Clock" gives the
-clock that launches or captures the port.
+input and output is registered at the port, and ``res_tvalid`` leaves its
+register through a gate that holds it at 0 while ``rst_n`` is low. The
+column "Clock" gives the clock that launches or captures the port.
 
 =================  =====  ======  =========  ======================================
 Port               Dir    Width   Clock      Function
@@ -73,8 +72,9 @@ scan outputs are driven low.
 The three streams follow AXI4-Stream. A beat transfers on a rising edge of
 clk where both tvalid and tready are 1. ``rst_n`` is the ARESETn of all
 three streams, so the stream partners must be reset together with the
-core. While the core domain is in reset, ``feat_tready``,
-``wgt_tready`` and ``res_tvalid`` are 0.
+core. ``res_tvalid`` is 0 from the fall of ``rst_n`` until the core reset
+has ended, and ``feat_tready`` and ``wgt_tready`` are 0 while the core
+domain is in reset (section 8.1).
 
 The engine does not require tvalid to stay high within a frame or a tile,
 and it may drop tready at any beat. ``res_tvalid`` may fall between the
@@ -91,8 +91,12 @@ performs the access in the core domain and raises ``reg_ack``. For a read,
 ``reg_req`` and the engine lowers ``reg_ack``. A new request may be raised
 once ``reg_ack`` is 0.
 
-An access takes 4 to 6 cfg_clk cycles from ``reg_req`` to ``reg_ack``.
-The requester must not assume a fixed latency.
+An access takes 4 to 6 cfg_clk cycles, from the first rising edge that
+samples ``reg_req`` at 1 to the first that samples ``reg_ack`` at 1. The
+requester must not assume a fixed latency.
+
+Once the configuration reset has acted, cfg_clk may stop while
+``reg_req`` and ``reg_ack`` are 0. The core does not need it.
 
 3 Feature stream
 ================
@@ -120,6 +124,9 @@ utterance is accepted only after the result packet of the previous one has
 been sent. The statistics pass, the projection and the scoring of an
 utterance are therefore not overlapped with the next utterance.
 
+The first beat of the next block is taken into the port register with the
+block's last beat and waits there until the block has been computed.
+
 3.3 Irregular traffic
 ---------------------
 
@@ -134,8 +141,9 @@ is open (after reset or after feat_tlast)        stream that resumes mid-utteran
 feat_tuser[4] on a beat inside an utterance      Mark ignored, beat taken as ordinary data    FEAT_FRAMING
 feat_tlast on a beat that does not end a frame   Ignored, the utterance continues             FEAT_FRAMING
 Frame 16,383 ends without feat_tlast             Frame 16,383 is the last frame. Later        FEAT_OVERLONG
-                                                 beats are discarded up to feat_tlast,
-                                                 without FEAT_DISCARD.
+                                                 beats are discarded up to feat_tlast
+                                                 without setting any error bit, a start
+                                                 mark among them included.
 ===============================================  ===========================================  ==============
 
 4 Weight stream
@@ -183,6 +191,11 @@ dropped tile of 519 beats takes 520 cycles, so this costs up to
 hidden behind the computation of layer L5, and it is included in the
 throughput figure.
 
+A change of a layer's tiles or tap count is made in a core reset, with the
+weight source reset together: the descriptors are written after the reset
+and before the first feature beat, and the source starts the new sequence
+at L1 tile 0.
+
 4.3 Header and length check
 ---------------------------
 
@@ -206,8 +219,8 @@ dropped after a block that is not the utterance's last.
 After a core reset, and after the P tiles of an utterance's last block,
 the loader takes no header until the engine has accepted the first feature
 beat of the next utterance and copied its descriptors. It then expects L1
-tile 0 of that utterance. ``wgt_tready`` falls within two beats while the
-loader waits. A source that resumes mid-tile after a reset loses that tile,
+tile 0 of that utterance. At most two beats are taken while the loader
+waits. A source that resumes mid-tile after a reset loses that tile,
 and the error bit is set.
 
 5 Result stream
@@ -221,7 +234,7 @@ Beat   Content
 =====  =========================================================================
 0-15   Embedding. Byte k of beat w is embedding value 8w+k (INT8, 0 to 127)
 16     [31:0] dot product (signed), [53:32] squared norm of the embedding,
-       [59:56] speaker index, [62] SHORT (ECO 1), [63] accept, other bits
+       [59:56] speaker index, [62] SHORT, [63] accept, other bits
        zero. res_tlast is 1.
 =====  =========================================================================
 
@@ -235,15 +248,14 @@ squared norm of the embedding, and ``|v|^2`` the speaker's ``NORM``
 register. The norm
 register is used as written and is not checked against the vector.
 
-ECO 1 adds a minimum utterance length. SHORT is 1 when
-``N < MIN_FRAMES``, where N is the frame count of the utterance (section
+SHORT is 1 when ``N < MIN_FRAMES``, where N is the frame count of the utterance (section
 3.1), the N by which the pooled sums are divided for the mean. An
 utterance cut at the length limit (section 3.3) has N = 16,383.
 MIN_FRAMES is the value copied when the first beat of the utterance was
 accepted (section 7). When SHORT is 1, accept is 0, and the dot product,
 the squared norm and the speaker index are sent as before. When SHORT is
-0, accept follows the rule above. MIN_FRAMES = 0 gives the behaviour of
-release 1.2, because no utterance is then short.
+0, accept follows the rule above. With MIN_FRAMES at 0, its reset value,
+no utterance is short.
 
 6 Registers
 ===========
@@ -266,8 +278,8 @@ Index            Name              Access  Reset        Content
 0x002            ERROR             W1C     0            Sticky error bits (section 6.3)
 0x003            RESULTS           RO      0            [15:0] result packets sent, wraps
 0x004            FEAT_CHANNELS     RW      80           [8:0] channels per feature frame
-0x005            MIN_FRAMES        RW      0            [13:0] minimum frame count (ECO 1,
-                                                        section 5)
+0x005            MIN_FRAMES        RW      0            [13:0] minimum frame count
+                                                        (section 5)
 0x010-0x015      LAYER_DESC        RW      table 6.2    L1 to L5, then P
 0x020-0x02F      THRESHOLD[s]      RW      0            [15:0] theta of speaker s, Q0.16
 0x030-0x03F      NORM[s]           RW      0            [21:0] squared norm of vector s
@@ -341,7 +353,8 @@ v[8w+4+k].
 The vector memory has no write mask, so a word is written only once both
 of its halves have arrived, in either order. The engine holds one pending
 half. A half of another word replaces it, so the two halves of a word must
-be written one after the other. The region is write-only and reads as
+be written one after the other. A core reset discards the pending half,
+and a configuration reset keeps it. The region is write-only and reads as
 zero.
 
 7 Concurrent requests
@@ -354,11 +367,13 @@ one address or resource.
 Case                                                 Outcome
 ===================================================  ======================================================
 Descriptor, FEAT_CHANNELS or MIN_FRAMES write        The engine copies the descriptors, FEAT_CHANNELS and
-during an utterance                                  MIN_FRAMES (ECO 1) when it accepts the first beat of
-                                                     an utterance. A write acknowledged before that beat
-                                                     applies to the utterance, a later one to the next. In
-                                                     the cycle where both meet, the order is free.
-MIN_FRAMES write in the cycle of a decision (ECO 1)  No effect on that decision, which uses the value
+during an utterance                                  MIN_FRAMES when it accepts the first beat of an
+                                                     utterance. A write acknowledged before that beat
+                                                     applies to the utterance, and one requested after it
+                                                     to the next. A write whose access (reg_req to reg_ack)
+                                                     spans the beat applies to one of them, and the copy is
+                                                     whole.
+MIN_FRAMES write in the cycle of a decision          No effect on that decision, which uses the value
                                                      copied at the first beat of its utterance. The write
                                                      applies as stated in the row above.
 THRESHOLD or NORM write near scoring                 Both are read once, when the decision is computed. A
@@ -369,22 +384,42 @@ ENROLL write while scoring reads the vectors         The write waits and its ack
                                                      Software must not rewrite a vector while an utterance
                                                      for that speaker is open.
 ERROR write-1-to-clear in the cycle of a new error   The new error wins and the bit stays set.
-Register access during a core reset                  Not acknowledged until the core reset has ended. It is
-                                                     then performed on the reset values.
-Configuration reset during an access                 reg_ack is 0 during the reset. An access whose
-                                                     request reached the core before the reset is
-                                                     completed there. After the reset the port waits until
-                                                     the core has dropped its acknowledge. A request that
-                                                     is still raised is then performed, a second time if
-                                                     it had already reached the core, and acknowledged.
-Core reset during an access                          The core performs the access after the reset, on the
-                                                     reset values, and then acknowledges it. An access that
-                                                     was already performed before the reset is performed
-                                                     a second time.
+Request raised during a core reset                   Not performed until the core reset has ended. It is
+                                                     then performed on the reset values and acknowledged.
+Core reset during an access                          An access that the core has not performed when it
+                                                     enters its reset is performed after the reset, on the
+                                                     reset values, and then acknowledged. An access that
+                                                     the core performed before the reset can be
+                                                     acknowledged during it, and a read then returns the
+                                                     value from before the reset. A write whose reg_ack is
+                                                     first sampled at 1 after the core entered its reset is
+                                                     performed a second time after the reset, ahead of any
+                                                     other access, so that its value is kept. An ENROLL
+                                                     half is then held as the pending half again. A write
+                                                     whose reg_ack was first sampled less than one cfg_clk
+                                                     cycle before the core entered its reset can be
+                                                     performed a second time too. No write is performed a
+                                                     second time when a configuration reset overlaps the
+                                                     core reset.
+Configuration reset during an access                 reg_ack is 0 during the reset. An access whose request
+                                                     reached the core before the reset is completed there.
+                                                     After the reset the port waits until the core has
+                                                     dropped its acknowledge. A request that is still
+                                                     raised and was not acknowledged before the reset is
+                                                     then performed, a second time if it had already
+                                                     reached the core, and acknowledged. A request that was
+                                                     acknowledged before the reset is neither performed nor
+                                                     acknowledged again, and the port takes a new request
+                                                     once it has seen reg_req at 0.
 ===================================================  ======================================================
 
 8 Resets
 ========
+
+Each reset may be applied alone, and both together. At power-up, ``rst_n``
+must stay low until ``cfg_rst_n`` has been low for 8 cfg_clk cycles with
+cfg_clk running, and ``reg_req`` must be 0 at one cfg_clk edge or more
+before the first request is raised.
 
 8.1 Core reset
 --------------
@@ -395,12 +430,17 @@ synchronously, so a reset takes effect on the third rising clk edge after
 low for at least 32 clk cycles. A core reset alone has the effects listed
 below, while the configuration domain keeps running.
 
-- ``feat_tready``, ``wgt_tready`` and ``res_tvalid`` are 0 from the first
-  clk edge that sees the synchronized reset until the reset has ended.
+- ``res_tvalid`` is 0 from the fall of ``rst_n`` until the reset has
+  ended. ``feat_tready`` and ``wgt_tready`` are 0 from the first clk edge
+  that sees the synchronized reset until the reset has ended, and
+  ``feat_tready`` is 1 again within two clk cycles after the edge that
+  ends the reset.
 - Every core register returns to its reset value, and an utterance in
   flight is abandoned without a result packet. The memories are not
   cleared, so the enrolled vectors survive a core reset, while
-  ``THRESHOLD``, ``NORM`` and ``MIN_FRAMES`` (ECO 1) return to zero.
+  ``THRESHOLD``, ``NORM`` and ``MIN_FRAMES`` return to zero. A write that
+  is performed a second time after the reset (section 7) sets its
+  register again.
 - The feature input discards beats until a start of utterance (3.3), and
   the weight loader expects L1 tile 0 (4.3).
 - Register accesses wait as stated in section 7.
@@ -411,18 +451,20 @@ below, while the configuration domain keeps running.
 ``cfg_rst_n`` is synchronized to cfg_clk by two flip-flops and used
 synchronously, so it takes effect on the third rising cfg_clk edge. It must
 be held low for at least 8 cfg_clk cycles. It clears only the register port
-and its half of the handshake. The core keeps computing, and every core
-register keeps its value. ``reg_ack`` is 0 during the reset.
+and its half of the handshake, except that a request that the port has
+acknowledged stays marked as answered (section 7). The core keeps
+computing, and every core register keeps its value. ``reg_ack`` is 0
+during the reset.
 
 9 Revisions
 ===========
 
-ECO 1 (release 1.3) differs from release 1.2 in the items listed in the
-following table. Everything else at the ports and in the registers is
-unchanged, and there is no new port or clock.
+Release 1.3 differs from release 1.2 in the items listed in the following
+table. Everything else at the ports and in the registers is unchanged,
+and there is no new port or clock.
 
 =========================  ===================================  ===================================
-Item                       Release 1.2                          ECO 1 (release 1.3)
+Item                       Release 1.2                          Release 1.3
 =========================  ===================================  ===================================
 Index 0x005                Not listed. Reads as zero and        MIN_FRAMES, RW, reset 0, [13:0]
                            ignores writes                       minimum frame count (section 6.1)
@@ -432,10 +474,17 @@ Result beat 16, bit [63]   Accept from the comparison of        As in release 1.
                            section 5                            SHORT is 1
 MIN_FRAMES sampling        --                                   Copied at the first beat of an
                                                                 utterance (section 7)
-Core reset                 THRESHOLD and NORM return to zero    MIN_FRAMES returns to zero as well
+Core reset, registers      THRESHOLD and NORM return to zero    MIN_FRAMES returns to zero as well
                                                                 (section 8.1)
+Core reset, res_tvalid     0 from the third clk edge after      0 from the fall of rst_n
+                           rst_n falls                          (section 8.1)
+Write acknowledged after   Lost, the register keeps its reset   Performed a second time after the
+the core entered reset     value                                reset (section 7)
+Request acknowledged       Performed and acknowledged again     Neither performed nor acknowledged
+before a configuration     after the reset                      again (section 7)
+reset, raised after it
 =========================  ===================================  ===================================
 
-While MIN_FRAMES is 0, its reset value, ECO 1 sends the result packets of
-release 1.2 exactly, and index 0x005 reads as zero as it did in release
-1.2.
+While MIN_FRAMES is 0, its reset value, release 1.3 sends the result
+packets of release 1.2 exactly, and index 0x005 reads as zero as it did in
+release 1.2.

@@ -46,13 +46,13 @@ synthesized netlist has 80,569 cells, and run R03 placed 80,441 after
 repair and 85,975 after the clock tree and its hold buffers, below the
 ceiling of 96,000 cells.
 
-The RTL is frozen at commit a513217. A later change to it needs a reason
+The RTL was frozen at commit a513217. A later change to it needs a reason
 from a report, a review finding or a failing test, given in its commit and
 in its run record.
 
-Release 1.2 is signed off. ECO 1 adds a minimum utterance length to it as
-a functional change on its routed layout, with the frozen RTL left as it
-is (section 12).
+Release 1.3 adds a minimum utterance length to release 1.2 and changes the
+register port and the result stream under reset. It is laid out again
+from its own RTL by the flow (section 12).
 
 2 Number formats
 ================
@@ -147,11 +147,10 @@ utterance is accepted when both of the following hold:
 The dot product fits 22 signed bits and ``|e|^2`` fits 21 unsigned bits.
 Both sides of the comparison are formed exactly, in at most 60 bits.
 
-ECO 1 adds a minimum length. An utterance of N frames, with N the divisor
-of section 2.5, is short when ``N < MIN_FRAMES``. A short utterance is
-rejected and flagged by SHORT in the decision beat, and its dot product,
-norm and speaker are sent as for any other. MIN_FRAMES = 0 gives the
-decision of release 1.2.
+An utterance of N frames, with N the divisor of section 2.5, is short
+when ``N < MIN_FRAMES``. A short utterance is rejected and flagged by
+SHORT in the decision beat, and its dot product, norm and speaker are sent
+as for any other. MIN_FRAMES = 0 makes no utterance short.
 
 3 Units
 =======
@@ -207,7 +206,7 @@ Datapath registers are not, and each valid bit that qualifies them is.
 Handshakes between units transfer when valid and ready are both 1, and no
 valid depends combinationally on its ready.
 
-In ECO 1, config_regs also holds MIN_FRAMES, feature_ingest copies it at
+config_regs also holds MIN_FRAMES, feature_ingest copies it at
 the first beat of an utterance and compares the frame count with it,
 scoring_unit sends the result as SHORT in the decision beat, and
 result_stream clears the accept bit of a short decision (section 12.2).
@@ -332,7 +331,7 @@ A tile arrives as 7 + T beats (interface specification, section 4.1) and
 is written into the free buffer of the weight ping-pong while the other
 buffer serves the MAC array. Loading takes 8 + T cycles, because a header
 beat is taken in the cycle after its check, and computing takes
-FRAMES x T cycles. Loading is thus hidden behind the computation in L1 to
+G x T cycles, with G = ceil(24 / FRAMES) groups. Loading is thus hidden behind the computation in L1 to
 L5, except for the first tile of each block, and a layer's first tile is
 loaded while the previous layer's last tile runs.
 
@@ -595,12 +594,14 @@ register port. Its request and acknowledge levels each pass a two-flop
 synchronizer, and the address and data are held stable while the level
 that qualifies them is 1. The constraints bound the held fields in both
 directions to one clk period, which keeps them at least one core cycle
-ahead of the synchronized level.
+ahead of the synchronized level. The configuration domain's synchronized
+reset also passes a two-flop synchronizer into the core domain, where it
+clears the repeat of a write (section 7.3).
 
 In the core domain a write is performed in the first cycle of an access.
 A read is answered in the second cycle, because the register selected
 within each group of the register map is registered before one group is
-selected for the read data. In ECO 1, MIN_FRAMES has a registered select
+selected for the read data. MIN_FRAMES has a registered select
 of its own beside those of the groups, so its read takes the same two
 cycles.
 
@@ -624,16 +625,47 @@ of its clock after the reset pin falls, or one edge later when the fall
 meets an edge, and it leaves reset in the same way after the pin rises.
 
 A reset of one domain leaves the other running. Its effects at the ports
-and registers are given in the interface specification, section 8. While
-the core domain is in reset, no stream accepts or offers a beat, and
-register accesses wait until the reset ends. The SRAMs are not reset. The
-enrolled vectors therefore survive a core reset, while the thresholds, the
-norms and, in ECO 1, MIN_FRAMES return to zero.
+and registers are given in the interface specification, sections 7 and
+8. While the core domain is in reset, no stream accepts or offers a beat,
+and register accesses wait until the reset ends. AXI4-Stream wants TVALID
+low from the assertion of the reset, which the synchronized reset reaches
+only at the third clk edge, so result_stream gates its registered valid
+with the raw ``rst_n`` on the way to ``res_tvalid``. That gate reaches no
+register. The SRAMs are not reset. The enrolled vectors therefore survive
+a core reset, while the thresholds, the norms and MIN_FRAMES return to
+zero.
+
+The configuration domain sees the core's acknowledge through its
+synchronizer, and the requester samples ``reg_ack`` one cfg_clk period
+after that, so the core can enter its reset after it has performed a
+write and before the requester has seen the acknowledge. reg_bridge
+therefore repeats a write whose acknowledge was raised within 8 clk
+cycles of the core's reset. It holds the access's fields through the
+reset and performs the write again when the reset has ended, ahead of any
+new request and without a second acknowledge. The acknowledge falls at
+most 2.7 ns after the port raises ``reg_ack``, once the fallen request
+has passed the core's synchronizer, and the 8 cycles (7.1 ns) after that
+reach past the requester's sampling edge one cfg_clk period (5 ns) after
+``reg_ack`` rose. Every write whose acknowledge the requester first
+samples after the core entered its reset is therefore repeated, and a
+write sampled up to 4.8 ns before can be. The repeat flag is not cleared
+by the core reset. The configuration reset, synchronized into the core
+domain, clears it, which also gives it its value at power-up under the
+power-up order of the interface specification, section 8.
+
+reg_port marks a request that it has acknowledged as answered until it
+samples ``reg_req`` at 0, and takes no new request while the mark is set.
+The configuration reset leaves the mark as it is, so a request that was
+acknowledged before that reset and is still raised after it is not taken
+again. ``reg_req`` at 0 clears the mark in any cycle, which gives it its
+value at power-up.
 
 Each domain's synchronized reset is ORed into the enable of each clock
-gate in that domain, so that gated registers see the reset. The reset
-synchronizers, the handshake synchronizers and the port registers are on
-ungated clocks.
+gate in that domain, so that gated registers see the reset. The gate of
+the held request fields in reg_bridge is the exception: in a core reset
+it opens only while the configuration reset is seen too, so that a write
+to be repeated keeps its fields. The reset synchronizers, the handshake
+synchronizers and the port registers are on ungated clocks.
 
 The minimum length of each reset covers the synchronizer, the clock gate
 latch, the longest pipeline that the reset must clear and the handshake
@@ -658,9 +690,10 @@ pipelines clear in one cycle.
 The handshake term of rst_n protects the read data of the register port.
 The configuration domain samples the core's read data up to three cfg_clk
 periods (15 ns, 17 clk cycles) after the core raises its acknowledge. A
-core reset in that window makes the core repeat the access once the reset
-has ended, and the repeated access must not change the read data before
-the configuration domain has sampled it. The handshake term of cfg_rst_n
+core reset in that window cuts the acknowledge short, and while the
+request is still raised the core performs the read again once the reset
+has ended. That read must not change the read data before the
+configuration domain has sampled it. The handshake term of cfg_rst_n
 covers the core's response to the fallen request and the return of the
 fallen acknowledge through the configuration domain's synchronizer. The
 minimum length of rst_n is rounded up to 32 cycles for margin.
@@ -1140,36 +1173,32 @@ R10w forced the second branch with the trial settings above (floor
 20 ps, repair hold margin 8 ps) on R10's routed database; its route ended
 clean with no ``DRT-1231`` and its sign-off passed.
 
-12 ECO 1 (minimum utterance length)
-===================================
+12 Release 1.3
+==============
 
-An utterance of a few frames gives a standard deviation near zero in every
-channel, and exactly zero at N = 1, so its embedding rests on the means
-alone and its decision is not meaningful. ECO 1 therefore adds a
-minimum frame count, the register MIN_FRAMES, below which the decision is
-a reject and is flagged by SHORT. What it changes at the ports and
-registers is given in the interface specification, sections 5, 6.1, 7,
-8.1 and 9. Ports, clocks and constraints are unchanged, and the ECO adds
-no timing exception.
+Release 1.3 adds a minimum utterance length to release 1.2 and mends the
+register port and the result stream under reset. An utterance of a few
+frames gives a standard deviation near zero in every channel, and exactly
+zero at N = 1, so its embedding rests on the means alone and its decision
+is not meaningful. The register MIN_FRAMES sets a frame count below which
+the decision is a reject and is flagged by SHORT. The changes at the
+ports and registers are listed in the interface specification, section 9.
+Ports, clocks and constraints are unchanged, and the release adds no
+timing exception.
 
-12.1 Sources and build
-----------------------
+The block is laid out again from the RTL of release 1.3 by the flow of
+release 1.2. The patch, the layout ECO and the sign-off configuration
+that first added MIN_FRAMES to release 1.2's routed database
+(``eco/`` and ``signoff/moira_sve_eco1.toml``) are kept in the tree as
+they ran at commit 3651d67. They are outside the build and CI, since the
+patch is part of the RTL now.
 
-The frozen RTL and the flow scripts stay as released, so that ``make``
-still rebuilds the database of release 1.2. The changes to the RTL, the
-reference model, the testbench and the test cases are one patch in
-``eco/``, which make applies to a copy of the sources. The ECO works on
-that copy and starts from release 1.2's final database, which already
-holds the 13 flavour swaps of the release's own ECO stage (section 11.2).
-``make signoff`` builds and signs off both the released design and the
-ECO.
+12.1 Minimum utterance length
+-----------------------------
 
-12.2 RTL change
----------------
-
-The parts of the RTL change are listed in the following table, each with
-the reason for its place. The top, moira_sve, only connects the new
-signals.
+The parts of the RTL that carry MIN_FRAMES are listed in the following
+table, each with the reason for its place. The top, moira_sve, only
+connects the new signals.
 
 ==============  ========================================  ========================================
 Module          Change                                    Reason for the place
@@ -1179,8 +1208,8 @@ config_regs     ``min_frames``, 14 flops on a clock gate  Each RW register of co
                 enabled by a write of index 0x005 or by   into the enable (section 7.3), and the
                 the reset                                 new register follows that pattern
 config_regs     ``read_min_frames``, a registered select  The read mux of indices 0x000 to 0x00F
-                of index 0x005 on the existing read       stays as released, so the layout ECO
-                gate, whose term joins the OR of the      reuses it and does not copy it
+                of index 0x005 on the existing read       stays as it is, and the new select
+                gate, whose term joins the OR of the      adds one term to its OR
                 group selects into ``access_rdata``
 feature_ingest  ``utterance_min_frames``, a copy of       The same sampling as the channel count
                 MIN_FRAMES loaded when the first beat of  and the speaker, which this unit copies
@@ -1190,140 +1219,41 @@ feature_ingest  ``utterance_short``, registered every     The frame count is kep
                 utterance_min_frames``                    the decision, which follows the
                                                           statistics pass, P and scoring
 scoring_unit    ``utterance_short`` at bit 62 of the      The bit was zero, and the comparison
-                decision beat                             that forms accept stays as released
+                decision beat                             that forms accept is left as it is
 result_stream   Bit 63 of the port register               The mask's fan-in is bit 62 and the
                 ``res_tdata`` cleared when the beat is    last-beat flag, so the 60-bit comparison
-                the last of its packet and its bit 62 is  behind accept is reused and not copied
+                the last of its packet and its bit 62 is  behind accept is left as it is
                 set, on the beat and on the skid path
 ==============  ========================================  ========================================
 
-None of the change lies on the 41 accumulator loops. The new registers are
-``min_frames`` and ``utterance_min_frames`` (14 bits each),
-``read_min_frames`` and ``utterance_short``, and the new clock-tree cell
-is ``u_min_frames_gate``. The registers whose fan-in changes are bit 62 of
-the beat register in scoring_unit, bit 63 of the port register in
-result_stream and bits [13:0] of the read data register ``cross_rdata``
-in reg_bridge.
+None of the change lies on the 41 accumulator loops.
 
-12.3 Layout ECO
----------------
+12.2 Register port and result valid under reset
+-----------------------------------------------
 
-The ECO script (``eco/eco1.tcl`` with ``eco/functional_patch.py``)
-changes release 1.2's final database in the following steps:
+The three changes for resets are listed in the following table. Section
+7.3 gives their timing.
 
-1. The patched RTL is synthesized with the frozen synthesis script
-   (``flow/lib/synth.tcl``) and its settings.
-2. The registers of the patched netlist are matched with those of the
-   database by name, with the type suffix that synthesis appends left
-   aside. Yosys's memory passes pack the requantizer's 40 bank values of
-   32 bits into other words in the patched run (5 of 256 bits), which
-   renames 1,280 flops, and one flop has no name in either run. Flops that
-   find no partner by name, or whose data function differs from that of
-   their namesake, are paired by function: a class of flops splits by the
-   signature of its data pin and by its clock until no class splits, and
-   a class of equal size on both sides is paired in name order. Clock
-   gate copies that the release's tree made (``u_icg_1`` and on) stand for
-   the netlist's gate.
-3. Both netlists are simulated on 4,096 random patterns with registers,
-   ports and macro outputs as inputs. An endpoint (a data pin of a flop,
-   a gate's enable, a macro input or an output port) is changed where its
-   signature differs, and new where its register has no partner.
-4. The fan-in cone of each new and changed endpoint is copied into the
-   database down to existing nets of the same function. A net is reused
-   only where both cones have the same leaves, at most 16 of them, and the
-   same exhaustive truth table, since equal signatures alone can hide a
-   nearly constant difference. A reused gate output must lie within 25 um
-   of the new logic, so that no released path is loaded with a long wire;
-   beyond that the driver is copied, down to register outputs, of which
-   the nearest buffered copy is taken.
-5. Cells that no longer drive anything are removed.
-6. The new cells are placed at the mean place of the cells on their nets,
-   then legalized in free sites with every released cell locked. The new
-   clock gate is placed beside its 14 flops, and its clock input joins the
-   nearest net that feeds the clock input of a released gate, so that its
-   branch has their insertion delay. Each new flop joins the nearest leaf
-   of its own clock, ungated or behind its released gate.
-7. The new scan flops are stitched into the core chain nearest them,
-   ahead of the nearest chain flop that no synchronizer stage precedes,
-   and the chain map of section 7.4 is written again.
-8. Setup is repaired on placement estimates with every released cell
-   held, so that only new cells are resized.
-9. Every wire is destroyed and the block is routed again on its global
-   routes: the released guides for the nets that the patch left alone,
-   and new ones from an incremental global route for the nets that it
-   changed. Three incremental routes of only the patch's nets, their
-   neighbours' and the nets with wires over a new cell ended at 321 to
-   330 markers on R11's database, and a route of the unpatched release
-   database with one net unrouted left 82 spacing markers between the
-   clock trunk's rule nets and the rails, which the router does not
-   remove; the route from guides, as the release's own, ends clean
-   (run R11). A pin left without an access point has its nets and its
-   neighbours' unrouted and the route runs again, and markers that a
-   route leaves have their nets unrouted and routed again, up to four
-   routes.
-10. The release's own ECO stage (section 11.2) closes timing on the
-    patched database's extraction, at SS, TT and FF, so that the new scan
-    hops get hold repair. Flavour swaps come first, then repair with new
-    cells where a miss remains.
-11. The release's final stage fills and extracts the database, and the
-    GDS is written.
+==============  ========================================  ========================================
+Module          Change                                    Reason
+==============  ========================================  ========================================
+reg_bridge      ``repeat_write`` and ``ack_trail``: a     A core reset in the window after the
+                write whose acknowledge was up in the 8   core performed a write and before the
+                clk cycles before a core reset is         requester sampled its acknowledge
+                performed again after it from the held    cleared the register, while the
+                fields, with no second acknowledge. The   acknowledge still reached the requester
+                configuration reset, passed through
+                ``u_port_reset_sync``, clears the flag
+reg_port        ``answered``: set when ``reg_ack``        A configuration reset that met a
+                rises, cleared when ``reg_req`` is        request still raised after its
+                sampled at 0, kept through the            acknowledge took it as a new request,
+                configuration reset, and no request is    performed it with the fields then on
+                started while it is set                   the pins and raised a stray ``reg_ack``
+result_stream   ``res_tvalid`` is the registered valid    AXI4-Stream wants TVALID low from the
+                ``port_valid`` gated by the raw           assertion of ARESETn, which the
+                ``rst_n``                                 synchronized reset reaches only at the
+                                                          third clk edge
+==============  ========================================  ========================================
 
-The registers paired by function and the equal-signature endpoints rest
-on random simulation, and the reused nets on the truth tables. The
-sign-off's equivalence check proves the ECO's netlist against the
-synthesized patched netlist, register by register.
-
-Pins, outline, macros, power grid and the clock tree's cells and places
-stay as released; the trunk's wires are routed again on its released
-guides with its rule.
-The project's own checks run on the ECO's layout as they do on the
-release's: the scan shift simulation through every chain of the patched
-netlist, the four-state check, the loop, clock, Vt and outline reports,
-the hand-off views and the integration check.
-
-12.4 Sign-off configuration
----------------------------
-
-The ECO has its own sign-off configuration, ``signoff/moira_sve_eco1.toml``.
-It includes the same locked limits file, ``signoff/moira_sve.limits.toml``,
-and keeps the modes and constraints of the release. Its ``[frozen]`` table
-starts at release 1.2's final database. It keeps the ports, pins, pin
-order and outline, and the placement and clock tree with the changes
-that the frozen check finds in them listed under ``except``: the 30 new
-flops and the new clock gate, which join the clock tree, and the 94
-removed cells. New cells that are no clock sinks change neither item.
-Its own goals bound the cells added, removed and moved and the nets
-rerouted (section 12.5).
-
-12.5 Goal derivation
---------------------
-
-The ECO's goals bound the frozen check's figures from a count of the
-ECO's own run on R11's database, which the next table gives, with a
-margin for the part that is not fixed by the patch.
-
-==============================  ========  ========  ==============================
-Figure                          Count     Goal      Margin
-==============================  ========  ========  ==============================
-Cells added                     222       252       189 from the patch, which
-                                                    repeats exactly, and 33
-                                                    buffers of the release's ECO
-                                                    stage; that stage added 46
-                                                    in trial R10w, so 30 more
-Cells removed                   94        94        the dead part of the old
-                                                    cones, fixed by the patch
-Cells moved                     0         0         every released cell is
-                                                    locked while new cells are
-                                                    placed
-Nets rerouted                   49,780    54,758    10%: the route from guides
-                                                    (section 12.3, step 9) can
-                                                    move any net's wires; 41,777
-                                                    of 91,557 came out as
-                                                    released
-==============================  ========  ========  ==============================
-
-The patch's own counts are 16 changed endpoints and 32 new ones, 30 scan
-flops and one clock gate among 189 added cells, and 94 removed cells
-(``reports/eco1_patch.txt``). The route from guides reroutes far more
-nets than the patch touches (359); the bound on nets rerouted therefore
-measures that route, not the size of the patch.
+The repeated write and the answered mark are tested in the bench's reset
+runs, and the gate of ``res_tvalid`` in its core reset run.
