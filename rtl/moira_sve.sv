@@ -81,6 +81,7 @@ module moira_sve #(
   logic [31:0] access_wdata;
   logic        access_ready;
   logic [31:0] access_rdata;
+  logic        enroll_wr_valid;
 
   reg_port u_reg_port (
     .clk         (cfg_clk),
@@ -101,22 +102,23 @@ module moira_sve #(
   );
 
   reg_bridge u_reg_bridge (
-    .clk          (clk),
-    .rst          (rst),
-    .test_mode    (test_mode),
-    .cross_req    (cross_req),
-    .cross_reset  (cross_reset),
-    .cross_we     (cross_we),
-    .cross_addr   (cross_addr),
-    .cross_wdata  (cross_wdata),
-    .cross_ack    (cross_ack),
-    .cross_rdata  (cross_rdata),
-    .access_valid (access_valid),
-    .access_we    (access_we),
-    .access_addr  (access_addr),
-    .access_wdata (access_wdata),
-    .access_ready (access_ready),
-    .access_rdata (access_rdata)
+    .clk           (clk),
+    .rst           (rst),
+    .test_mode     (test_mode),
+    .cross_req     (cross_req),
+    .cross_reset   (cross_reset),
+    .cross_we      (cross_we),
+    .cross_addr    (cross_addr),
+    .cross_wdata   (cross_wdata),
+    .cross_ack     (cross_ack),
+    .cross_rdata   (cross_rdata),
+    .access_valid  (access_valid),
+    .access_we     (access_we),
+    .access_addr   (access_addr),
+    .access_wdata  (access_wdata),
+    .access_ready  (access_ready),
+    .access_rdata  (access_rdata),
+    .access_stored (enroll_wr_valid)
   );
 
   logic [8:0]        feat_channels;
@@ -125,7 +127,6 @@ module moira_sve #(
   logic [6*5-1:0]    desc_shift;
   logic [16*16-1:0]  thresholds;
   logic [16*22-1:0]  norms;
-  logic              enroll_wr_valid;
   logic              enroll_wr_ready;
   logic [7:0]        enroll_wr_addr;
   logic [63:0]       enroll_wr_data;

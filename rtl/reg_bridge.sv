@@ -23,7 +23,8 @@ module reg_bridge (
   output logic [11:0] access_addr,
   output logic [31:0] access_wdata,
   input  logic        access_ready,
-  input  logic [31:0] access_rdata
+  input  logic [31:0] access_rdata,
+  input  logic        access_stored
 );
 
   // ----------------------------------------------------------------------------
@@ -61,7 +62,8 @@ module reg_bridge (
   logic start;
   logic repeat_start;
   logic done;
-  logic [7:0] ack_trail;
+  logic [5:0] ack_trail;
+  logic       stored_write;
 
   assign start        = req_sync & ~access_valid & ~cross_ack & ~repeat_write;
   assign repeat_start = repeat_write & ~access_valid;
@@ -71,7 +73,8 @@ module reg_bridge (
     if (rst) begin
       access_valid <= 1'b0;
       cross_ack    <= 1'b0;
-      ack_trail    <= 8'd0;
+      ack_trail    <= 6'd0;
+      stored_write <= 1'b0;
     end else begin
       if (start | repeat_start) begin
         access_valid <= 1'b1;
@@ -85,7 +88,11 @@ module reg_bridge (
         cross_ack <= 1'b0;
       end
 
-      ack_trail <= {ack_trail[6:0], cross_ack};
+      ack_trail <= {ack_trail[4:0], cross_ack};
+
+      if (done) begin
+        stored_write <= access_stored;
+      end
     end
   end
 
@@ -95,13 +102,15 @@ module reg_bridge (
 
   // The requester samples reg_ack up to one cfg_clk cycle after the port
   // has seen cross_ack, and a core reset in that time clears what the write
-  // set. A write acknowledged within 8 clk cycles of the reset is therefore
+  // set. A write acknowledged within 6 clk cycles of the reset is therefore
   // performed again after it from the held fields, without a second
-  // acknowledge. The flag survives the core reset; a configuration reset
-  // clears it, which also gives it a value at power-up.
+  // acknowledge. A write that completed an enrolled word is left out, since
+  // the word is in the memory and a repeat would leave its half pending.
+  // The flag survives the core reset; a configuration reset clears it,
+  // which also gives it a value at power-up.
   logic acknowledged_write;
 
-  assign acknowledged_write = access_we & (cross_ack | (|ack_trail));
+  assign acknowledged_write = access_we & ~stored_write & (cross_ack | (|ack_trail));
 
   always_ff @(posedge clk) begin
     if (rst) begin
