@@ -168,9 +168,10 @@ as in the testbench, and a run marked as planned does not exist yet.
 ECO 1 (specification, section 12) changes the function of the released
 design, so its plan had the same review before it was built: concrete
 cases were worked through the change and the released design. The
-findings are listed in the following table. The runs that cover them are
-made on the patched sources and the ECO's layout, and a run marked as
-planned does not exist yet.
+findings are listed in the following table. Release 1.3 takes the change
+into its RTL and is laid out again from it (specification, section 12),
+so the findings on the layout ECO alone no longer apply; R11's record
+keeps the ECO's runs.
 
 .. list-table::
    :header-rows: 1
@@ -191,16 +192,12 @@ planned does not exist yet.
      - serious
      - MIN_FRAMES has its own gate, ``u_min_frames_gate``, enabled by a
        write of index 0x005 or the reset, as the other registers do. The
-       layout takes the gate and its flops as synthesis makes them, and
-       the gate is placed beside its flops and held to the clock tree's
-       build targets (specification, sections 12.2 and 12.3).
-     - equiv and rtl on the ECO's layout, the clock report on the ECO's
-       layout, and run 'registers', which writes FEAT_CHANNELS and
-       MIN_FRAMES in turn with read-backs of both. On R11x rtl passed and
-       the clock report stayed within its limits, but equiv failed on the
-       requantizer's bank flops' names and the sign-off's clock slew at
-       TT failed behind the new gate, which keeps synthesis's
-       ``ICGx1_ASAP7_75t_L`` (R11's record, section 4): open.
+       layout takes the gate and its flops as synthesis makes them
+       (specification, section 12.1).
+     - Run 'registers', which writes FEAT_CHANNELS and MIN_FRAMES in
+       turn with read-backs of both, and the sign-off's equiv, rtl and
+       clocks checks on release 1.3's layout, where the tree builds the
+       new gate as it builds the others.
    * - E1-2
      - The plan had no timing step after the patch. Release 1.2 closes
        with 9.0 ps of setup and 5.2 ps of hold slack, and R08's ECO of 5
@@ -212,11 +209,10 @@ planned does not exist yet.
      - The ECO starts from release 1.2's final database. After the patch,
        the release's own ECO stage runs on the patched extraction at SS,
        TT and FF in both modes, with flavour swaps first and repair with
-       new cells where a miss remains (specification, section 12.3).
-     - The ECO's sign-off slack in func and shift at SS, TT and FF (run
-       R11x), where the release's ECO stage put 9 hold buffers on the new
-       scan hops, and the loop timing report on the ECO's layout
-       (``make eco1-checks``, R11's record).
+       new cells where a miss remains (R11's record).
+     - No longer applies to release 1.3, whose layout is built and
+       repaired by the flow. On ECO 1's layout (run R11x) the release's
+       ECO stage put 9 hold buffers on the new scan hops (R11's record).
    * - E1-3
      - Copying the fan-in cone of the accept bit of the decision beat
        copies the whole 60-bit comparison of the decision, and copying
@@ -229,10 +225,10 @@ planned does not exist yet.
        select of its own, so the copied cones end at existing nets of the
        same function. The goals are set from a trial synthesis of the
        patched RTL and a count of the copied cones (specification,
-       sections 12.2 and 12.5).
-     - The ECO's frozen figures against its goals (run R11x: 222 cells
-       added, 189 of them by the patch with 158 copied logic cells, 94
-       removed, none moved; specification, section 12.5).
+       section 12.1, and R11's record).
+     - No longer applies to release 1.3. On ECO 1's layout (run R11x)
+       the frozen figures met the goals: 222 cells added, 189 of them by
+       the patch, 94 removed, none moved (R11's record).
    * - E1-4
      - The released testbench probes index 0x005 as an unlisted address.
        It writes 0xFFFFFFFF there and expects to read 0. After the ECO the
@@ -242,7 +238,7 @@ planned does not exist yet.
      - The probe moves to another index that is not listed. MIN_FRAMES
        joins the reset-value and unused-bit checks, and the cases write it
        before they program the network.
-     - Runs 'registers' and 'short' of the patched testbench. The
+     - Runs 'registers' and 'short' of the testbench. The
        registers run probes index 0x006 and the free indices one bit away
        from 0x005, and checks MIN_FRAMES's reset value and unused bits;
        the short case writes MIN_FRAMES = 25 before the network. The
@@ -259,5 +255,6 @@ planned does not exist yet.
        signoff/moira_sve_eco1.toml --only lock`` passes 1 of 1 items in
        this project folder. The ECO's own goals stay in its configuration,
        which is not locked, and its sign-off results are kept under its
-       own name (specification, section 12.4).
-     - The lock check of the ECO's sign-off, which CI also runs.
+       own name (R11's record).
+     - No longer applies to release 1.3, which has no ECO configuration
+       in its build.

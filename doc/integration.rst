@@ -180,7 +180,8 @@ insertion delay stays outside the budgets.
 
 Every stream input and output and every register port signal is
 registered at the port, except ``res_tdata[55]``, which is tied to 0
-(interface specification, section 5). The clock arrival at the port
+(interface specification, section 5). ``res_tvalid`` passes one gate after
+its register, which ``rst_n`` holds low in a core reset. The clock arrival at the port
 registers of each interface in run R09 at SS is given in the following
 table, taken midway between early and late as in section 4. The last
 column is the largest distance of a port register from its clock's mean
@@ -243,8 +244,8 @@ each output with no more.
 Each reset is synchronized inside the macro and may be driven
 asynchronously. ``rst_n`` must be held low for at least 32 clk cycles and
 ``cfg_rst_n`` for at least 8 cfg_clk cycles. At power-up, rst_n must stay
-low until cfg_rst_n has been low for 8 cfg_clk cycles with cfg_clk
-running. Inside the macro, the wires
+low until cfg_rst_n has been low for 8 cfg_clk cycles with cfg_clk and clk
+running. After scan shift, both resets are applied in the same order. Inside the macro, the wires
 from each reset pin to its synchronizer, and from ``rst_n`` through the
 gate of ``res_tvalid`` to that port, are bounded to one period of the
 reset's clock.

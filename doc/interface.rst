@@ -394,13 +394,15 @@ Core reset during an access                          An access that the core has
                                                      value from before the reset. A write whose reg_ack is
                                                      first sampled at 1 after the core entered its reset is
                                                      performed a second time after the reset, ahead of any
-                                                     other access, so that its value is kept. An ENROLL
-                                                     half is then held as the pending half again. A write
-                                                     whose reg_ack was first sampled less than one cfg_clk
-                                                     cycle before the core entered its reset can be
-                                                     performed a second time too. No write is performed a
-                                                     second time when a configuration reset overlaps the
-                                                     core reset.
+                                                     other access, so that its value is kept, and an ENROLL
+                                                     half is held as the pending half again. An ENROLL half
+                                                     that completed a word is not performed again, since
+                                                     the word is kept. A write whose reg_ack was first
+                                                     sampled less than one cfg_clk cycle before the core
+                                                     entered its reset can be performed a second time too.
+                                                     No write is performed a second time when rst_n and
+                                                     cfg_rst_n are low together for 15 ns or more. With a
+                                                     shorter overlap, either outcome can occur.
 Configuration reset during an access                 reg_ack is 0 during the reset. An access whose request
                                                      reached the core before the reset is completed there.
                                                      After the reset the port waits until the core has
@@ -418,8 +420,9 @@ Configuration reset during an access                 reg_ack is 0 during the res
 
 Each reset may be applied alone, and both together. At power-up, ``rst_n``
 must stay low until ``cfg_rst_n`` has been low for 8 cfg_clk cycles with
-cfg_clk running, and ``reg_req`` must be 0 at one cfg_clk edge or more
-before the first request is raised.
+cfg_clk and clk running, and ``reg_req`` must be 0 at one cfg_clk edge or
+more before the first request is raised. After scan shift, both resets
+are applied in the same order.
 
 8.1 Core reset
 --------------
@@ -436,8 +439,10 @@ below, while the configuration domain keeps running.
   ``feat_tready`` is 1 again within two clk cycles after the edge that
   ends the reset.
 - Every core register returns to its reset value, and an utterance in
-  flight is abandoned without a result packet. The memories are not
-  cleared, so the enrolled vectors survive a core reset, while
+  flight is abandoned without a result packet. The state of the register
+  port's handshake is kept, and only the configuration reset defines it.
+  The memories are not cleared, so the enrolled vectors survive a core
+  reset, while
   ``THRESHOLD``, ``NORM`` and ``MIN_FRAMES`` return to zero. A write that
   is performed a second time after the reset (section 7) sets its
   register again.

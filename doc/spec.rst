@@ -639,19 +639,35 @@ The configuration domain sees the core's acknowledge through its
 synchronizer, and the requester samples ``reg_ack`` one cfg_clk period
 after that, so the core can enter its reset after it has performed a
 write and before the requester has seen the acknowledge. reg_bridge
-therefore repeats a write whose acknowledge was raised within 8 clk
-cycles of the core's reset. It holds the access's fields through the
-reset and performs the write again when the reset has ended, ahead of any
-new request and without a second acknowledge. The acknowledge falls at
-most 2.7 ns after the port raises ``reg_ack``, once the fallen request
-has passed the core's synchronizer, and the 8 cycles (7.1 ns) after that
-reach past the requester's sampling edge one cfg_clk period (5 ns) after
-``reg_ack`` rose. Every write whose acknowledge the requester first
-samples after the core entered its reset is therefore repeated, and a
-write sampled up to 4.8 ns before can be. The repeat flag is not cleared
-by the core reset. The configuration reset, synchronized into the core
-domain, clears it, which also gives it its value at power-up under the
-power-up order of the interface specification, section 8.
+therefore repeats a write whose acknowledge was up within 6 clk cycles
+of the core's reset. It holds the access's fields through the reset and
+performs the write again when the reset has ended, ahead of any new
+request and without a second acknowledge. A write that completed an
+enrolled word is not repeated, because the word is in the vector memory,
+which the reset keeps, and a repeated half would stay pending. The core
+lowers its acknowledge 2 clk cycles (1.8 ns) after the port raises
+``reg_ack`` at the earliest, once the fallen request has passed its
+synchronizer, and the 6 cycles (5.3 ns) after that reach 2.1 ns past the
+requester's sampling edge one cfg_clk period (5 ns) after ``reg_ack``
+rose. Every write whose acknowledge the requester first samples after the
+core entered its reset is therefore repeated. At the latest the
+acknowledge falls 4.4 ns after ``reg_ack`` rises (the crossing's wire
+bound of 889 ps, 3 clk cycles and one more for a late first stage), so a
+write sampled up to 4.8 ns before the core entered its reset can be
+repeated too.
+
+The repeat flag and the held fields belong to the handshake of the
+register port, whose state the configuration reset defines, as the
+state of reg_port. The core reset keeps them. The configuration reset,
+synchronized into the core domain, clears the flag when it meets a core
+reset there, and it gives the flag its value at power-up under the
+power-up order of the interface specification, section 8, which keeps
+both clocks running during the configuration reset. The configuration
+reset reaches the core domain 6.8 to 12.7 ns after ``cfg_rst_n`` falls
+and the core reset 1.8 to 2.7 ns after ``rst_n`` falls, and each leaves it
+as late after its pin rises, so the flag is cleared whenever the two reset
+pins are low together for 12 ns. The interface specification states
+15 ns, which leaves a clk cycle and more of margin.
 
 reg_port marks a request that it has acknowledged as answered until it
 samples ``reg_req`` at 0, and takes no new request while the mark is set.
@@ -1010,7 +1026,9 @@ outside the port budget. What a port path spends inside the block is the
 port register's offset from that mean arrival, its clock-to-output or
 setup time, and the buffer between the register and the pin. Every stream
 input and output is registered at the port, and the registers on port
-paths are held near the mean arrival of their clock.
+paths are held near the mean arrival of their clock. ``res_tvalid`` passes
+one gate after its register, which the raw ``rst_n`` holds low in a core
+reset (section 7.3).
 
 At the feature input, all framing and counting work on the port register,
 and ``feat_tready`` is the registered copy of the framing's take
@@ -1238,11 +1256,13 @@ The three changes for resets are listed in the following table. Section
 Module          Change                                    Reason
 ==============  ========================================  ========================================
 reg_bridge      ``repeat_write`` and ``ack_trail``: a     A core reset in the window after the
-                write whose acknowledge was up in the 8   core performed a write and before the
+                write whose acknowledge was up in the 6   core performed a write and before the
                 clk cycles before a core reset is         requester sampled its acknowledge
                 performed again after it from the held    cleared the register, while the
-                fields, with no second acknowledge. The   acknowledge still reached the requester
-                configuration reset, passed through
+                fields, with no second acknowledge,       acknowledge still reached the requester
+                unless it completed an enrolled word
+                (``stored_write``). The configuration
+                reset, passed through
                 ``u_port_reset_sync``, clears the flag
 reg_port        ``answered``: set when ``reg_ack``        A configuration reset that met a
                 rises, cleared when ``reg_req`` is        request still raised after its
