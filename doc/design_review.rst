@@ -258,3 +258,110 @@ keeps the ECO's runs.
        own name (R11's record).
      - No longer applies to release 1.3, which has no ECO configuration
        in its build.
+
+3 Review of the reset changes of release 1.3
+============================================
+
+Release 1.3 changes the register port and the result stream under reset
+(specification, sections 7.3 and 12.2). The change had the same review
+after its first RTL: concrete cases were worked through it with both
+clocks at every phase, in about 7,000 scratch simulations of the RTL, and
+its crossings were run through the sign-off's crossings check on a
+placed database. The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - RS-1
+     - The crossing entry named ``u_cfg_reset_sync.stable``, which
+       matches no register, so the new crossing of the configuration
+       reset into the core domain was unlisted, and an entry for
+       ``rst_n`` into the gate of ``res_tvalid`` matched no crossing.
+     - moderate
+     - The entry names ``u_cfg_reset_sync.q``, and the entry for
+       ``rst_n`` is removed: the gate reaches no register.
+     - The sign-off's crossings check, 8 of 8 items on the placed
+       database and on release 1.3's layout.
+   * - RS-2
+     - At power-up with clk started after the configuration reset had
+       ended, the repeat flag and the held request keep their power-up
+       values through the core reset, and a write that nobody requested
+       (THRESHOLD[3] = 0xABCD in the case worked) is performed after it.
+     - serious
+     - The power-up order asks for clk to run with ``rst_n`` low while
+       ``cfg_rst_n`` is low, and for both resets after scan shift
+       (interface specification, section 8; integration notes,
+       section 6).
+     - The four-state check, which runs both clocks from power-up. No
+       run starts clk late, since that breaks the stated order.
+   * - RS-3
+     - A core reset alone from a random start state can perform a write
+       from the held request afterwards, so not every core register takes
+       its reset value.
+     - moderate
+     - The repeat flag and the held request are the register port's
+       handshake state, which the configuration reset defines, as it
+       defines reg_port's (specification, section 7.3; interface
+       specification, section 8.1).
+     - Runs 'both_resets' with seeds 11 and 23, which start from a
+       random state and apply both resets.
+   * - RS-4
+     - A repeat of the ENROLL half that completed a word left that half
+       pending after the core reset, so a rewrite of the same word that
+       began with its other half paired with the stale half (word 16
+       written as 0x2222222233333333).
+     - moderate
+     - A write that completed an enrolled word is not repeated, since the
+       word is in the memory, which the reset keeps (commit e353ff5).
+     - A scratch sweep of 9 clock phases by 181 reset times, in which
+       the rewrite gave 0x4444444433333333. The bench's ENROLL races
+       (run 'core_reset') race first halves only.
+   * - RS-5
+     - The rule that no write is repeated when the resets overlap did not
+       say by how much: with the pins low together for 6.5 ns the
+       configuration reset reached the core domain only after the core
+       reset had ended, and the write was repeated.
+     - minor
+     - The interface specification states 15 ns of overlap at the pins,
+       and either outcome below it (specification, section 7.3).
+     - Run 'both_resets' (34 offsets of ``cfg_rst_n`` against ``rst_n``
+       in each seed).
+   * - RS-6
+     - With a window of 8 clk cycles and the crossing's wire bound of
+       889 ps, a write acknowledged 5.6 ns before the core reset was
+       repeated, more than the one cfg_clk cycle that the interface
+       specification allowed.
+     - minor
+     - The window is 6 clk cycles, which still covers the requester's
+       sampling edge by 2.1 ns and ends at most 4.8 ns after it
+       (commit e353ff5).
+     - Run 'core_reset' (a write and a read of THRESHOLD[0] with
+       ``rst_n`` falling 0 to 39 clk cycles after ``reg_req``), and the
+       scratch sweep (repeats of writes sampled up to 2.9 ns before the
+       reset).
+   * - RS-7
+     - The bench had no case for any of the three changes: it checked
+       ``res_tvalid`` only from the fifth clk edge of a reset, its
+       requester lowered ``reg_req`` in every configuration reset, and
+       its one write near a core reset was raised after the core entered
+       it.
+     - moderate
+     - Monitors of ``res_tvalid`` from 1 ps after the fall of ``rst_n``
+       and of stray acknowledges, and races of writes, reads and ENROLL
+       halves against both resets, were added to the bench.
+     - Runs 'core_reset', 'cfg_reset' and 'both_resets', each of which
+       fails on the RTL before the change.
+   * - RS-8
+     - The specification, section 10.1, and the integration notes,
+       section 5.2, said that every stream output is registered at the
+       port, while ``res_tvalid`` now passes a gate after its register.
+     - minor
+     - Both sections name the gate.
+     - None needed.
+

@@ -459,7 +459,9 @@ be held low for at least 8 cfg_clk cycles. It clears only the register port
 and its half of the handshake, except that a request that the port has
 acknowledged stays marked as answered (section 7). The core keeps
 computing, and every core register keeps its value. ``reg_ack`` is 0
-during the reset.
+during the reset. At the two cfg_clk edges before the reset takes effect
+the port can still complete an access and raise ``reg_ack``, also after a
+requester that shares the reset has lowered ``reg_req``.
 
 9 Revisions
 ===========

@@ -133,11 +133,14 @@ module moira_sve_tb;
   logic        res_ready   = 1'b0;
   wire         res_tready  = res_ready & rst_n;
 
-  logic        reg_request = 1'b0;
-  wire         reg_req     = reg_request & cfg_rst_n;
-  logic        reg_we      = 1'b0;
-  logic [11:0] reg_addr    = '0;
-  logic [31:0] reg_wdata   = '0;
+  // The requester shares the configuration reset, unless request_kept
+  // holds reg_req through it
+  logic        reg_request  = 1'b0;
+  bit          request_kept = 1'b0;
+  wire         reg_req      = reg_request & (cfg_rst_n | request_kept);
+  logic        reg_we       = 1'b0;
+  logic [11:0] reg_addr     = '0;
+  logic [31:0] reg_wdata    = '0;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
 
@@ -819,24 +822,73 @@ module moira_sve_tb;
   // --------------------------------------------------------------------------
   // Monitors and watchdog
   // --------------------------------------------------------------------------
-  int core_reset_edges = 0;
-  int cfg_reset_edges  = 0;
-  int idle_cycles      = 0;
-  bit cfg_ack_before   = 1'b0;
-  bit cfg_req_before   = 1'b0;
+  int     core_reset_edges = 0;
+  int     core_exit_edges  = 0;
+  bit     rst_n_rose       = 1'b0;
+  longint rst_n_fall_ps    = 0;
+  longint rst_n_rise_ps    = 0;
+  longint core_entry_ps    = 0;
+  longint core_exit_ps     = 0;
+  int     cfg_reset_edges  = 0;
+  int     cfg_exit_edges   = 0;
+  longint cfg_entry_ps     = 0;
+  longint cfg_exit_ps      = 0;
+  int     idle_cycles      = 0;
+  bit     cfg_ack_before   = 1'b0;
+  bit     cfg_req_before   = 1'b0;
+  bit     request_lowered  = 1'b1;
+  bit     request_raised   = 1'b0;
+  longint ack_sampled_ps   = 0;
+
+  // $realtime passes through a real variable, since the simulator rounds it
+  // to the time unit inside an integer cast
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
 
   always @(posedge cfg_clk)
     cfg_cycle++;
 
-  // Outputs of a domain in reset, once its synchronizer has passed the reset
+  always @(posedge rst_n) begin
+    rst_n_rose    = 1'b1;
+    rst_n_rise_ps = now_ps();
+  end
+
+  // res_tvalid falls with rst_n itself, ahead of the synchronized reset
+  always @(negedge rst_n) begin
+    rst_n_fall_ps = now_ps();
+    if (rst_n_rose) begin
+      #0.001;
+      if (res_tvalid !== 1'b0)
+        fail($sformatf("res_tvalid is %b 1 ps after rst_n fell", res_tvalid));
+    end
+  end
+
+  // Stream outputs from the edge that enters the core reset to the edge
+  // that leaves it, the third after each change of rst_n. The power-on
+  // reset has no fall, so its first three edges are not judged.
   always @(posedge clk) begin
     cycle++;
     if (!rst_n) begin
-      if (core_reset_edges >= 4 && (feat_tready !== 1'b0 || wgt_tready !== 1'b0 || res_tvalid !== 1'b0))
-        fail($sformatf("core reset edge %0d: feat_tready %b wgt_tready %b res_tvalid %b, expected 0",
-                       core_reset_edges, feat_tready, wgt_tready, res_tvalid));
+      if (core_reset_edges >= 3 && (feat_tready !== 1'b0 || wgt_tready !== 1'b0))
+        fail($sformatf("core reset edge %0d: feat_tready %b wgt_tready %b, expected 0",
+                       core_reset_edges, feat_tready, wgt_tready));
+      if ((core_reset_edges >= 3 || rst_n_rose) && res_tvalid !== 1'b0)
+        fail($sformatf("core reset edge %0d: res_tvalid %b, expected 0", core_reset_edges, res_tvalid));
+      if (core_reset_edges == 2)
+        core_entry_ps = now_ps();
       core_reset_edges++;
+      core_exit_edges = 0;
     end else begin
+      if (core_exit_edges < 2 && (feat_tready !== 1'b0 || wgt_tready !== 1'b0 || res_tvalid !== 1'b0))
+        fail($sformatf("clk edge %0d after rst_n rose: feat_tready %b wgt_tready %b res_tvalid %b, expected 0",
+                       core_exit_edges + 1, feat_tready, wgt_tready, res_tvalid));
+      if (core_exit_edges == 2)
+        core_exit_ps = now_ps();
+      if (core_exit_edges < 3)
+        core_exit_edges++;
       core_reset_edges = 0;
     end
 
@@ -852,12 +904,18 @@ module moira_sve_tb;
                      cycle_limit, features_accepted, weights_accepted, packets_done));
   end
 
-  // Four-phase handshake rules and reg_ack during the configuration reset
+  // Four-phase handshake rules and reg_ack during the configuration reset.
+  // An acknowledge answers a request raised after the last acknowledge. It
+  // may follow the fall of reg_req by the reset of the requester, because
+  // the port's reset takes effect only at the third edge.
   always @(posedge cfg_clk) begin
     if (!cfg_rst_n) begin
       if (cfg_reset_edges >= 3 && reg_ack !== 1'b0)
         fail($sformatf("reg_ack is %b at configuration reset edge %0d", reg_ack, cfg_reset_edges));
+      if (cfg_reset_edges == 2)
+        cfg_entry_ps = now_ps();
       cfg_reset_edges++;
+      cfg_exit_edges = 0;
     end else begin
       if (cfg_reset_edges == 0) begin
         if (reg_ack && !cfg_ack_before && !cfg_req_before)
@@ -865,8 +923,25 @@ module moira_sve_tb;
         if (!reg_ack && cfg_ack_before && cfg_req_before)
           fail("reg_ack fell while the request was held");
       end
+      if (cfg_exit_edges == 2)
+        cfg_exit_ps = now_ps();
+      if (cfg_exit_edges < 3)
+        cfg_exit_edges++;
       cfg_reset_edges = 0;
     end
+
+    if (reg_ack === 1'b1 && cfg_ack_before !== 1'b1) begin
+      if (!request_raised)
+        fail("reg_ack rose with no request raised since the last acknowledge");
+      request_lowered = 1'b0;
+      request_raised  = 1'b0;
+      ack_sampled_ps  = now_ps();
+    end
+    if (!reg_req)
+      request_lowered = 1'b1;
+    else if (request_lowered)
+      request_raised = 1'b1;
+
     cfg_ack_before = reg_ack;
     cfg_req_before = reg_req;
   end
@@ -966,12 +1041,17 @@ module moira_sve_tb;
   endtask
 
   // All writes of regs.hex; the first is raised at once when the port is
-  // held. keep_min_frames leaves out the MIN_FRAMES write.
-  task automatic program_registers(input bit port_held, input bit keep_min_frames = 1'b0);
+  // held. keep_min_frames leaves out the MIN_FRAMES write, keep_vectors
+  // the ENROLL writes.
+  task automatic program_registers(input bit port_held, input bit keep_min_frames = 1'b0,
+                                   input bit keep_vectors = 1'b0);
     logic [31:0] unused;
+    logic [11:0] address;
     bit          completed;
     for (int index = 0; index < regs_count; index++) begin
-      if (keep_min_frames && regs_file[index][43:32] == REG_MIN_FRAMES) begin
+      address = regs_file[index][43:32];
+      if ((keep_min_frames && address == REG_MIN_FRAMES) ||
+          (keep_vectors && address >= REG_ENROLL && address < REG_ENROLL + 12'(32 * SPEAKERS))) begin
         if (index == 0 && port_held)
           reg_release();
       end else if (index == 0 && port_held) begin
@@ -1025,13 +1105,14 @@ module moira_sve_tb;
   endtask
 
   // Called at a falling edge of clk. The partners reset with the core and
-  // the feature source resumes inside an utterance.
-  task automatic core_reset_begin();
+  // the feature source resumes inside an utterance, unless it was idle.
+  task automatic core_reset_begin(input bit resume = 1'b1);
     rst_n = 1'b0;
     core_resets++;
     feature_queue.delete();
     expect_queue.delete();
-    push_resumed_beats(2);
+    if (resume)
+      push_resumed_beats(2);
   endtask
 
   task automatic core_reset_end();
@@ -1722,6 +1803,220 @@ module moira_sve_tb;
     minimum = value[SWEEP_STEPS - 1];
   endtask
 
+  // Where the first rising cfg_clk edge that samples reg_ack at 1 lies
+  // against the last core reset: after the edge that left it, after the
+  // edge that entered it, less than one cfg_clk cycle before that edge, or
+  // earlier
+  typedef enum int {
+    ACK_AFTER_RESET,
+    ACK_IN_RESET,
+    ACK_NEAR_ENTRY,
+    ACK_BEFORE_ENTRY
+  } ack_place_t;
+
+  localparam int RACE_LEADS = 40;
+
+  int race_leads_in_reset[$];
+
+  function automatic ack_place_t ack_place(input longint ack_ps);
+    if (ack_ps > core_exit_ps)
+      return ACK_AFTER_RESET;
+    if (ack_ps > core_entry_ps)
+      return ACK_IN_RESET;
+    if (core_entry_ps - ack_ps < longint'(CFG_PERIOD_PS))
+      return ACK_NEAR_ENTRY;
+    return ACK_BEFORE_ENTRY;
+  endfunction
+
+  // Starts at a falling edge of cfg_clk with the port held. rst_n falls
+  // lead clk cycles after reg_req rises and stays low for the minimum length.
+  task automatic access_across_core_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                          input int lead, output logic [31:0] read_data, output longint ack_ps);
+    bit completed;
+    fork
+      reg_transfer(write, address, data, 1'b0, read_data, completed);
+      begin
+        repeat (lead) @(negedge clk);
+        core_reset_begin(1'b0);
+        core_reset_end();
+      end
+    join
+    while (core_exit_edges < 3)
+      @(negedge clk);
+    if (!completed)
+      fail($sformatf("register access to 0x%03h across a core reset lost", address));
+    ack_ps = ack_sampled_ps;
+  endtask
+
+  // THRESHOLD[0] written and then read, with rst_n falling 0 to 39 clk
+  // cycles after reg_req rises. A write acknowledged after the core entered
+  // its reset is performed again after it, one acknowledged a cfg_clk cycle
+  // or more before that is cleared, and in between either is correct. A
+  // read returns the value from before the reset or the reset value.
+  task automatic run_register_races();
+    logic [31:0] data;
+    longint      ack_ps;
+    ack_place_t  place;
+    int          writes[4];
+    int          kept;
+    int          reads_before;
+    int          reads_after;
+    longint      kept_margin;
+    longint      cleared_margin;
+
+    writes         = '{0, 0, 0, 0};
+    kept           = 0;
+    reads_before   = 0;
+    reads_after    = 0;
+    kept_margin    = -1;
+    cleared_margin = -1;
+    race_leads_in_reset.delete();
+
+    for (int lead = 0; lead < RACE_LEADS; lead++) begin
+      reg_write(REG_THRESHOLD, 32'h0000_1111);
+      repeat (4) @(negedge cfg_clk);
+      reg_acquire();
+      access_across_core_reset(1'b1, REG_THRESHOLD, 32'h0000_2066, lead, data, ack_ps);
+      reg_release();
+      place = ack_place(ack_ps);
+      reg_read(REG_THRESHOLD, data);
+
+      writes[place]++;
+      if (place == ACK_IN_RESET)
+        race_leads_in_reset.push_back(lead);
+      if (place == ACK_NEAR_ENTRY && data === 32'h0000_2066) begin
+        kept++;
+        if (core_entry_ps - ack_ps > kept_margin)
+          kept_margin = core_entry_ps - ack_ps;
+      end
+      if (place == ACK_BEFORE_ENTRY && (cleared_margin < 0 || core_entry_ps - ack_ps < cleared_margin))
+        cleared_margin = core_entry_ps - ack_ps;
+      if ((place == ACK_AFTER_RESET && data !== 32'h0000_2066) ||
+          (place == ACK_IN_RESET && data !== 32'h0000_2066) ||
+          (place == ACK_NEAR_ENTRY && data !== 32'h0000_2066 && data !== 32'h0) ||
+          (place == ACK_BEFORE_ENTRY && data !== 32'h0))
+        fail($sformatf("THRESHOLD[0] write, lead %0d: reg_ack sampled at %0d ps, core reset from %0d to %0d ps, reads 0x%08h",
+                       lead, ack_ps, core_entry_ps, core_exit_ps, data));
+    end
+
+    for (int lead = 0; lead < RACE_LEADS; lead++) begin
+      reg_write(REG_THRESHOLD, 32'h0000_1111);
+      repeat (4) @(negedge cfg_clk);
+      reg_acquire();
+      access_across_core_reset(1'b0, REG_THRESHOLD, '0, lead, data, ack_ps);
+      reg_release();
+      place = ack_place(ack_ps);
+
+      if (data === 32'h0000_1111)
+        reads_before++;
+      else if (data === 32'h0)
+        reads_after++;
+      if ((data !== 32'h0000_1111 && data !== 32'h0) ||
+          (data !== 32'h0000_1111 && (place == ACK_NEAR_ENTRY || place == ACK_BEFORE_ENTRY)))
+        fail($sformatf("THRESHOLD[0] read, lead %0d: reg_ack sampled at %0d ps, core reset from %0d to %0d ps, gives 0x%08h",
+                       lead, ack_ps, core_entry_ps, core_exit_ps, data));
+      reg_check(REG_THRESHOLD, 32'h0, '1, "THRESHOLD[0] after a read across a core reset");
+    end
+
+    $display("THRESHOLD[0] writes across a core reset, by the edge that samples reg_ack:");
+    $display("  %0d after the reset, %0d inside it, %0d less than a cfg_clk cycle before it (%0d kept), %0d earlier",
+             writes[ACK_AFTER_RESET], writes[ACK_IN_RESET], writes[ACK_NEAR_ENTRY], kept, writes[ACK_BEFORE_ENTRY]);
+    if (kept != 0)
+      $display("  the entry followed that edge by up to %0d ps in a kept write, and by %0d ps or more in a cleared one",
+               kept_margin, cleared_margin);
+    $display("THRESHOLD[0] reads across a core reset: %0d returned the value from before it, %0d the reset value",
+             reads_before, reads_after);
+    if (writes[ACK_AFTER_RESET] == 0 || writes[ACK_IN_RESET] == 0 || writes[ACK_BEFORE_ENTRY] == 0 ||
+        reads_before == 0 || reads_after == 0)
+      fail("core reset run: the register races miss a case");
+  endtask
+
+  // ENROLL low halves in the same race, on words 0 and 1 of the speakers of
+  // three one-block utterances, whose dot products check them. Each low
+  // half is followed by its high half and then by a low half of word 15,
+  // which no dot product reads. A low half acknowledged after the core
+  // entered its reset is pending again after it, so its word is written.
+  // The races use the leads that put a THRESHOLD write inside the reset.
+  localparam int ENROLL_RACES = 6;
+
+  task automatic run_enroll_races(input int projection_tiles);
+    int          carrier[3];
+    int          places[4];
+    int          u;
+    int          speaker;
+    int          word_index;
+    int          lead;
+    int          attempts;
+    int          base;
+    longint      change[2];
+    logic [63:0] previous;
+    logic [63:0] word;
+    logic [11:0] address;
+    logic [31:0] unused;
+    longint      ack_ps;
+    ack_place_t  place;
+
+    carrier = '{0, 4, 6};
+    places  = '{0, 0, 0, 0};
+    if (projection_tiles != 2 || race_leads_in_reset.size() == 0)
+      fail("core reset run: the ENROLL races need two P tiles and a lead that acknowledges inside the reset");
+
+    for (int slot = 0; slot < ENROLL_RACES; slot++) begin
+      u          = carrier[slot / 2];
+      speaker    = int'(expect_file[PACKET_BEATS * u + 16][59:56]);
+      word_index = slot % 2;
+      previous   = vector_word[speaker][word_index];
+      word       = ~previous;
+      address    = REG_ENROLL + 12'(32 * speaker + 2 * word_index);
+
+      // A lost word, or two, must move the dot product
+      change[word_index] = word_dot(u, word_index, word) - word_dot(u, word_index, previous);
+      if (change[word_index] == 0 || (word_index == 1 && (change[0] + change[1] == 0 || change[0] == change[1])))
+        fail($sformatf("core reset run: word %0d of speaker %0d leaves the dot product of utterance %0d unchanged",
+                       word_index, speaker, u));
+
+      attempts = 0;
+      do begin
+        if (attempts == race_leads_in_reset.size())
+          fail("core reset run: every ENROLL race was acknowledged less than a cfg_clk cycle ahead of the reset");
+        lead = race_leads_in_reset[(slot + attempts) % race_leads_in_reset.size()];
+        attempts++;
+        reg_acquire();
+        access_across_core_reset(1'b1, address, word[31:0], lead, unused, ack_ps);
+        reg_release();
+        place = ack_place(ack_ps);
+        reg_write(address + 12'd1, word[63:32]);
+        reg_write(REG_ENROLL + 12'(32 * speaker + 30), 32'h0);
+
+        // Either outcome is correct here, so the old word is written back
+        if (place == ACK_NEAR_ENTRY) begin
+          reg_write(address,         previous[31:0]);
+          reg_write(address + 12'd1, previous[63:32]);
+        end
+      end while (place == ACK_NEAR_ENTRY);
+
+      places[place]++;
+      if (place != ACK_BEFORE_ENTRY)
+        vector_word[speaker][word_index] = word;
+    end
+    $display("ENROLL low halves across a core reset: %0d acknowledged after it, %0d inside it, %0d earlier",
+             places[ACK_AFTER_RESET], places[ACK_IN_RESET], places[ACK_BEFORE_ENTRY]);
+    if (places[ACK_IN_RESET] == 0)
+      fail("core reset run: no ENROLL low half was acknowledged inside the reset");
+
+    // The dot products of the three utterances
+    program_registers(1'b0, 1'b0, 1'b1);
+    foreach (carrier[index]) begin
+      expect_min_frames[carrier[index]] = int'(case_min_frames);
+      rescore(carrier[index], projection_tiles);
+    end
+    @(negedge clk);
+    base = packets_since_reset;
+    foreach (carrier[index])
+      push_utterance(carrier[index]);
+    wait_packets_since_reset(base + 3);
+  endtask
+
   // Core resets in mid-traffic, with register accesses across them
   task automatic run_core_reset();
     logic [31:0] data;
@@ -1784,12 +2079,15 @@ module moira_sve_tb;
     end
     recover_after_reset(2);
 
-    // Reset 3 inside a result packet held by res_tready, with a read raised
-    // one clk cycle before it
+    // Reset 3 while a result beat waits on res_tready, inside its packet,
+    // with a read raised one clk cycle before it. The monitors check
+    // res_tvalid from 1 ps after the fall of rst_n.
     reg_acquire();
     while (sink_beat < 5)
       @(negedge clk);
     result_stall_percent = 100;
+    while (!res_tvalid || res_ready)
+      @(negedge clk);
     @(negedge cfg_clk);
     if (sink_beat == 0)
       fail("core reset run: the result packet ended before the reset");
@@ -1800,6 +2098,8 @@ module moira_sve_tb;
       end
       begin
         @(negedge clk);
+        if (res_tvalid !== 1'b1 || res_tready !== 1'b0)
+          fail("core reset run: no result beat waits on res_tready at the reset");
         core_reset_begin();
         core_reset_end();
       end
@@ -1830,6 +2130,12 @@ module moira_sve_tb;
     join
     program_registers(1'b0);
     recover_after_reset(3);
+    wait_features_drained();
+    wait_results_drained();
+
+    // Register accesses across resets on an idle engine
+    run_register_races();
+    run_enroll_races(projection_tiles);
 
     wait_features_drained();
     wait_results_drained();
@@ -1853,6 +2159,62 @@ module moira_sve_tb;
     reg_check(REG_ERROR, FEAT_DISCARD, FEATURE_ERRORS, "ERROR after a core reset and resumed beats");
     reg_write(REG_ERROR, ERROR_ALL);
     reg_check(REG_ERROR, 32'h0, ERROR_ALL, "ERROR cleared after a core reset");
+  endtask
+
+  // THRESHOLD[4] written with reg_req kept at 1 for 12 cfg_clk cycles after
+  // the edge E that samples reg_ack, while the other pins carry a write of
+  // NORM[3], and cfg_rst_n falling 0.1 to 8.5 ns after E for the minimum
+  // length. The request was answered, so it must be neither performed
+  // again nor acknowledged again, and the port takes no other request
+  // until reg_req has been low.
+  localparam int ANSWERED_STEPS = 8;
+
+  task automatic run_answered_requests();
+    int waited;
+
+    for (int step = 0; step < ANSWERED_STEPS; step++) begin
+      reg_write(REG_THRESHOLD + 12'd4, 32'h0000_1111);
+      reg_write(REG_NORM + 12'd3,      32'h0000_2222);
+
+      reg_acquire();
+      reg_we       = 1'b1;
+      reg_addr     = REG_THRESHOLD + 12'd4;
+      reg_wdata    = 32'h0000_3333;
+      reg_request  = 1'b1;
+      request_kept = 1'b1;
+      waited       = 0;
+      while (!reg_ack) begin
+        @(negedge cfg_clk);
+        waited++;
+        if (waited > REG_WAIT_LIMIT)
+          fail("cfg_reset run: no reg_ack for the write of THRESHOLD[4]");
+      end
+      reg_addr  = REG_NORM + 12'd3;
+      reg_wdata = 32'h0000_4444;
+
+      @(posedge cfg_clk);
+      fork
+        begin
+          #(0.1 + 1.2 * step);
+          cfg_rst_n = 1'b0;
+          cfg_reset_end();
+        end
+        begin
+          repeat (12) @(posedge cfg_clk);
+          @(negedge cfg_clk);
+          reg_request  = 1'b0;
+          request_kept = 1'b0;
+        end
+      join
+
+      // A second acknowledge would come alone in these cycles
+      repeat (12) @(negedge cfg_clk);
+      reg_release();
+
+      reg_check(REG_NORM + 12'd3,      32'h0000_2222, '1, "NORM[3] after a request kept through a configuration reset");
+      reg_check(REG_THRESHOLD + 12'd4, 32'h0000_3333, '1, "THRESHOLD[4] after a request kept through a configuration reset");
+    end
+    $display("writes kept raised through a configuration reset at %0d offsets after reg_ack", ANSWERED_STEPS);
   endtask
 
   // Configuration reset swept over the cycles of a write and of a read
@@ -1923,7 +2285,94 @@ module moira_sve_tb;
         reg_check(REG_THRESHOLD + 12'(s), case_threshold[s], '1, "THRESHOLD kept through configuration resets");
         reg_check(REG_NORM + 12'(s),      case_norm[s],      '1, "NORM kept through configuration resets");
       end
+
+    run_answered_requests();
     finish_run(32'h0, utterance_count);
+  endtask
+
+  // A THRESHOLD[0] write whose reg_ack rises just before the core reset, so
+  // that it is sampled inside it, with cfg_rst_n falling 0.5 to 33.5 ns
+  // after rst_n. The write must not be performed again where the
+  // configuration reset is in effect during the core reset, and must be
+  // where cfg_rst_n falls after rst_n has risen. Where only the pins
+  // overlap, both outcomes are counted.
+  localparam int OVERLAP_STEPS = 34;
+
+  task automatic run_overlapping_resets();
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit          completed;
+    longint      cfg_fall_ps;
+    longint      ack_ps;
+    int          overlapping;
+    int          separate;
+    int          pins_only;
+    int          pins_only_kept;
+    string       pins_only_case;
+
+    overlapping    = 0;
+    separate       = 0;
+    pins_only      = 0;
+    pins_only_kept = 0;
+    for (int step = 0; step < OVERLAP_STEPS; step++) begin
+      reg_write(REG_THRESHOLD, 32'h0000_1111);
+      repeat (4) @(negedge cfg_clk);
+      reg_acquire();
+      fork
+        reg_transfer(1'b1, REG_THRESHOLD, 32'h0000_2066, 1'b0, unused, completed);
+        begin
+          @(posedge reg_ack);
+          @(negedge clk);
+          core_reset_begin(1'b0);
+          fork
+            core_reset_end();
+            begin
+              #(0.5 + 1.0 * step);
+              cfg_rst_n   = 1'b0;
+              cfg_fall_ps = now_ps();
+              cfg_reset_end();
+            end
+          join
+        end
+      join
+      reg_release();
+      while (core_exit_edges < 3 || cfg_exit_edges < 3)
+        @(negedge cfg_clk);
+      ack_ps = ack_sampled_ps;
+      if (ack_ps <= core_entry_ps)
+        fail("both_resets run: reg_ack of the write was sampled before the core reset");
+      reg_read(REG_THRESHOLD, data);
+
+      if (cfg_entry_ps < core_exit_ps) begin
+        overlapping++;
+        if (data !== 32'h0)
+          fail($sformatf("THRESHOLD[0] write performed again: reads 0x%08h, core reset from %0d to %0d ps, %s %0d to %0d ps",
+                         data, core_entry_ps, core_exit_ps, "configuration reset from", cfg_entry_ps, cfg_exit_ps));
+      end else if (cfg_fall_ps > rst_n_rise_ps) begin
+        separate++;
+        if (data !== 32'h0000_2066)
+          fail($sformatf("THRESHOLD[0] write lost: 0x%08h, reg_ack sampled at %0d ps, core reset from %0d to %0d ps, %s",
+                         data, ack_ps, core_entry_ps, core_exit_ps, $sformatf("cfg_rst_n falling at %0d ps", cfg_fall_ps)));
+      end else begin
+        pins_only++;
+        if (pins_only == 1)
+          pins_only_case = $sformatf("rst_n low %0d to %0d ps, core reset left at %0d ps, cfg_rst_n low from %0d ps, %s",
+                                     rst_n_fall_ps, rst_n_rise_ps, core_exit_ps, cfg_fall_ps,
+                                     $sformatf("in effect from %0d ps", cfg_entry_ps));
+        if (data === 32'h0000_2066)
+          pins_only_kept++;
+        else if (data !== 32'h0)
+          fail($sformatf("THRESHOLD[0] reads 0x%08h after a write across both resets", data));
+      end
+    end
+    $display("write across a core reset with cfg_rst_n falling after rst_n: %0d with the resets in effect together,",
+             overlapping);
+    $display("  %0d with cfg_rst_n falling after rst_n rose, %0d overlapping at the pins only (%0d kept the write)",
+             separate, pins_only, pins_only_kept);
+    if (pins_only != 0)
+      $display("  first at the pins only: %s", pins_only_case);
+    if (overlapping == 0 || separate == 0)
+      fail("both_resets run: the overlap sweep misses a case");
   endtask
 
   // Both resets together from random traffic, with background reads
@@ -1986,6 +2435,8 @@ module moira_sve_tb;
         background_stop = 1'b1;
       end
     join
+
+    run_overlapping_resets();
     finish_run(32'h0, packets_since_reset);
   endtask
 
