@@ -286,8 +286,8 @@ placed database. The findings are listed in the following table.
      - moderate
      - The entry names ``u_cfg_reset_sync.q``, and the entry for
        ``rst_n`` is removed: the gate reaches no register.
-     - The sign-off's crossings check, 8 of 8 items on the placed
-       database and on release 1.3's layout.
+     - The sign-off's crossings check, 8 of 8 items on R12's placed
+       database.
    * - RS-2
      - At power-up with clk started after the configuration reset had
        ended, the repeat flag and the held request keep their power-up

@@ -12,10 +12,13 @@ clock, power and time the macro without changing any of its budgets. The
 function, the port list and the register map are given in the
 specification and in the interface specification.
 
-Every figure below was measured on the final layout of run R09, one
-``make signoff`` from a clean checkout of commit 14b007d, with parasitics
-extracted by the kit's rules. Figures that rest on the kit's abstract or
-typical-only SRAM views are marked as estimates. R09 is signed off: its
+The figures of sections 4, 5 and 9 to 11 were measured on release
+1.2's final layout, run R09, one ``make signoff`` from a clean checkout of
+commit 14b007d, with parasitics extracted by the kit's rules. Release 1.3
+is a new layout of the macro (run R13, section 12) with the same pins and
+outline, and these sections have not been measured again on it.
+Figures that rest on the kit's abstract or typical-only SRAM views are
+marked as estimates. R09 is signed off: its
 sign-off ended ``SIGNOFF PASS``, with setup met by 9.0 ps at SS and hold
 by 5.2 ps at FF inside the macro, and every check of the project passes,
 among them the clock limits of section 4; every port path meets its
@@ -384,12 +387,12 @@ Insertion delay at its 50 flops            267.1 to 272.2 ps, late arrivals with
                                            the SDC's 5% derate
 =========================================  ========================================
 
-12 ECO 1
-========
+12 Release 1.3
+==============
 
-ECO 1 (specification, section 12) changes the function of the macro and
-leaves its boundary as released. What changes for the chip is listed in
-the following table.
+Release 1.3 (specification, section 12) changes the function of the macro
+and leaves its boundary as in release 1.2. What changes for the chip is
+listed in the following table.
 
 =======================  ===================================================
 Item                     Change
@@ -399,23 +402,15 @@ Register map             MIN_FRAMES at index 0x005, RW, reset 0, [13:0]
 Decision beat            Bit 62 is SHORT, and bit 63 (accept) is 0 when
                          SHORT is 1 (interface specification, section 5)
 Software                 MIN_FRAMES = 0 keeps release 1.2's behaviour; a
-                         value written before an utterance's first beat
-                         applies to that utterance
-Ports, pins and clocks   Unchanged: no new port, the LEF's pins, layers and
-                         outline are release 1.2's, and the constraints are
-                         the same
-Timing views             Issued again from the ECO's layout, since the new
-                         logic sits behind the register and result ports
-Netlist and GDS          Issued again: 30 new scan flops join the core
-                         chains, so the chain lengths of section 8 grow
+                         value acknowledged before an utterance's first
+                         beat applies to that utterance
+Resets                   ``res_tvalid`` is 0 from the fall of ``rst_n``; a
+                         write acknowledged during a core reset is kept; a
+                         request acknowledged before a configuration reset
+                         is not performed again; clk must run during the
+                         configuration reset at power-up (section 6)
+Ports, pins and clocks   Unchanged: no new port, and the pins, layers and
+                         outline of the LEF are release 1.2's
+Views                    All issued again from release 1.3's layout (run
+                         R13), which is a new layout of the whole macro
 =======================  ===================================================
-
-The ECO's layout of run R11x is not signed off: its sign-off fails the
-clock slew at TT behind the new clock gate and the equivalence check on
-the names of the requantizer's bank flops (README, section 5). Its views
-are therefore not handed over, and the figures of sections 4, 5 and 9 to
-11 stay those of release 1.2. On R11x the views were written from the
-ECO's database and the integration check passed with its fault case; the
-ECO's LEF equals release 1.2's but for its header comment, and the ECO's
-timing at the block's own sign-off reads setup +6.4 ps at SS and hold
-+5.2 ps at FF.

@@ -35,6 +35,8 @@ R11f   ECO 1    ECO route (9)   -         -          -         -         330    
 R11g   ECO 1    ECO route (10)  -         -          -         -         312    -          r11_eco1.rst
 R11p   a513217  Probe (11)      -         -          -         -         82     -          r11_eco1.rst
 R11x   ECO 1    Sign-off (12)   +6.4      0.0        +5.2      0         0 (4)  12,768.3   r11_eco1.rst
+R12    e37faad  Route (13)      +20.2     0.0        +11.0     0         -      12,727.2   r13_release_1_3.rst
+R13    e353ff5  ECO (14)        +10.9     0.0        -5.4      0         0      12,844.5   r13_release_1_3.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -85,3 +87,12 @@ every wire destroyed, clean route; the release's ECO stage added 33
 buffers. Its sign-off (``signoff/moira_sve_eco1.toml``, in the clone's
 worktree) failed the clock check: clock slew at TT of 98.1 ps behind the
 new clock gate, limit 60 ps.
+
+(13) The flow on the first RTL of release 1.3, stopped in the first
+iteration of detailed routing when the RTL changed again; figures of the
+route repair stage on the guides.
+
+(14) Release 1.3's layout, still running when its record was written:
+figures after the ECO stage's threshold swaps on the routed database,
+whose detailed route ended with no violation; the stage was routing 2
+hold buffers for the hold miss that remained.
