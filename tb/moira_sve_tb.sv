@@ -830,6 +830,7 @@ module moira_sve_tb;
   longint core_entry_ps    = 0;
   longint core_exit_ps     = 0;
   int     cfg_reset_edges  = 0;
+  bit     port_defined     = 1'b0;
   int     cfg_exit_edges   = 0;
   longint cfg_entry_ps     = 0;
   longint cfg_exit_ps      = 0;
@@ -912,6 +913,8 @@ module moira_sve_tb;
     if (!cfg_rst_n) begin
       if (cfg_reset_edges >= 3 && reg_ack !== 1'b0)
         fail($sformatf("reg_ack is %b at configuration reset edge %0d", reg_ack, cfg_reset_edges));
+      if (cfg_reset_edges >= 3)
+        port_defined = 1'b1;
       if (cfg_reset_edges == 2)
         cfg_entry_ps = now_ps();
       cfg_reset_edges++;
@@ -930,7 +933,9 @@ module moira_sve_tb;
       cfg_reset_edges = 0;
     end
 
-    if (reg_ack === 1'b1 && cfg_ack_before !== 1'b1) begin
+    // The port's power-up state stands until its first reset takes effect,
+    // so the netlist's random start may raise reg_ack before that
+    if (port_defined && reg_ack === 1'b1 && cfg_ack_before !== 1'b1) begin
       if (!request_raised)
         fail("reg_ack rose with no request raised since the last acknowledge");
       request_lowered = 1'b0;
