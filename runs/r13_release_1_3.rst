@@ -106,11 +106,65 @@ routed nets were unrouted. The first ECO route stopped at a pin without
 an access point (``DRT-1231`` at ``u_context_splicer.bank_row[787]/SE``),
 and the stage unrouted the 16 nets around it and routed again.
 
-When this record was written (02:40) the second ECO route was in its
-second pass (421 faults after the first). The final stage, the GDS, the
-sign-off (to be run once with ``--release --record``), the project checks
-and the layout picture of R13 had not run, so release 1.3 is not signed
-off. The four-state check passed on R13's sources.
+The second ECO route ended clean after its passes (421 faults after the
+first, then 1, 1 and 0), 61 minutes for both routes (peak 34.8 GB). On
+its own extraction the swaps made no further change: setup +10.8 ps at
+SS, hold +5.4 ps at FF, worst over the corners. The stage ran from about 01:00
+to 02:48, the final stage and the GDS to 02:54. The final report, on the
+flow's extraction:
+
+=================  ============
+Figure             R13, final
+=================  ============
+Setup at SS        +10.8 ps
+Hold at FF         +5.4 ps
+Hold at TT         +12.9 ps
+Hold at SS         +18.1 ps
+Cells              90,867
+Cell area          12,845.1 um2
+SLVT cells         1,611 (1.77%)
+=================  ============
+
+Sign-off and project checks
+===========================
+
+``signoff run signoff/moira_sve.toml -D run=... --record`` started on
+R13's build at 02:55 from the project folder with the files of this
+record's commit before its last bench change. A first attempt with
+``--release --record`` together was refused::
+
+    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+When this record was written (03:27) the run had printed, in seconds from
+its start: lock, size (56), structure (72), design (79), bench (164),
+crossings (176), equiv (220), coverage (236), grid (523), placement
+(544), lvs (814), electrical (874), parasitics (876), slack 36 of 36
+(884), corners (885), macros (1,573), exceptions, constrained, clocks
+and sdc (1,726) passed, and::
+
+    FAIL  gatesim      0 of 24 items passed, 1527 s
+            fail synth/test=registers: fails from seed1, seed2, ones: BENCH FAIL registers:
+            reg_ack rose with no request raised since the last acknowledge (at 3.800 ns, clk cycle 4)
+
+Every gate-level run, of the synthesized and of the final netlist, from
+random and from all-one start states, stopped at the same place. The
+bench's new check of acknowledges without a request judged ``reg_ack``
+from time 0, while the port still held its start state: at the first
+cfg_clk edges of the power-on reset, before the reset takes effect at the
+third, a random ``cross_req`` and acknowledge complete a handshake. RTL
+simulation starts its flops at zero and never showed it. The bench now
+starts the check once the configuration reset has taken effect, and
+passes 16 of 16 items on the RTL; gatesim has not run again with it.
+drc, routing, power, ir, mutants, rtl, faults and record had not ended,
+and no figure was recorded.
+
+The project checks ran beside it on R13's final database: the four-state
+check, the scan shift of all 8 chains (12,876 flops), the loop report (41
+of 41 single-cycle, worst +104.9 ps), the clock report (clk at SS 294.2 ps
+late insertion and 61.5 ps skew, cfg_clk 79.9 and 2.4 ps), the Vt report
+(SLVT 1,611 cells, 1.77%) and the outline report (52.9% starting, 58.0%
+placed utilization) passed. The views, the integration check and its
+fault case, and the layout picture had not ended.
 
 Pins and outline
 ================

@@ -36,7 +36,7 @@ R11g   ECO 1    ECO route (10)  -         -          -         -         312    
 R11p   a513217  Probe (11)      -         -          -         -         82     -          r11_eco1.rst
 R11x   ECO 1    Sign-off (12)   +6.4      0.0        +5.2      0         0 (4)  12,768.3   r11_eco1.rst
 R12    e37faad  Route (13)      +20.2     0.0        +11.0     0         -      12,727.2   r13_release_1_3.rst
-R13    e353ff5  ECO (14)        +10.9     0.0        -5.4      0         0      12,844.5   r13_release_1_3.rst
+R13    e353ff5  Sign-off (14)   +10.8     0.0        +5.4      0         0      12,845.1   r13_release_1_3.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -92,7 +92,7 @@ new clock gate, limit 60 ps.
 iteration of detailed routing when the RTL changed again; figures of the
 route repair stage on the guides.
 
-(14) Release 1.3's layout, still running when its record was written:
-figures after the ECO stage's threshold swaps on the routed database,
-whose detailed route ended with no violation; the stage was routing 2
-hold buffers for the hold miss that remained.
+(14) Release 1.3's layout: figures of the final report; no routing
+fault. Its sign-off failed gatesim on the bench's power-up judgement of
+``reg_ack`` and had not ended drc, routing, power, ir, mutants, rtl and
+record when the record was written.
