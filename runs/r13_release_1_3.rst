@@ -155,8 +155,20 @@ third, a random ``cross_req`` and acknowledge complete a handshake. RTL
 simulation starts its flops at zero and never showed it. The bench now
 starts the check once the configuration reset has taken effect, and
 passes 16 of 16 items on the RTL; gatesim has not run again with it.
-drc, routing, power, ir, mutants, rtl, faults and record had not ended,
-and no figure was recorded.
+Later the run printed drc (2,089 s), mutants (2,103 s) and routing
+(2,381 s) passed, and::
+
+    FAIL  rtl          5 of 6 items passed, 2442 s
+            fail registers: 352 of 13052 registers' next states differ from the RTL:
+            u_requantizer.bank_value[1][0], u_requantizer.bank_value[1][10], ... and 347 more
+
+All 352 are requantizer bank flops. Synthesis of the new RTL packs the
+bank values into other words, as ECO 1's patched synthesis did (R11's
+record), so flops named for one bit of the RTL's bank hold another; the
+equiv check against the synthesized netlist passed. The fix, names that
+match the RTL register by register or the sign-off's entry for moved
+registers, was not made. power, ir and record had not ended when the
+session stopped (03:37), and no figure was recorded.
 
 The project checks ran beside it on R13's final database: the four-state
 check, the scan shift of all 8 chains (12,876 flops), the loop report (41

@@ -93,6 +93,6 @@ iteration of detailed routing when the RTL changed again; figures of the
 route repair stage on the guides.
 
 (14) Release 1.3's layout: figures of the final report; no routing
-fault. Its sign-off failed gatesim on the bench's power-up judgement of
-``reg_ack`` and had not ended drc, routing, power, ir, mutants, rtl and
-record when the record was written.
+fault. Its sign-off failed rtl (352 requantizer bank flops named for
+other bits) and gatesim (the bench's power-up judgement of ``reg_ack``),
+and had not ended power, ir and record when the record was written.
