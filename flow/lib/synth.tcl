@@ -45,6 +45,14 @@ foreach module $keep_modules {
     setattr -mod -set keep_hierarchy 1 "$module\$*"
 }
 
+# Memories become flip-flops word by word before synthesis. Left to synth,
+# memory_share merges a bank's write ports into wide ones and opt_mem_widen
+# then names the flops for other bits (one run packed the requantizer's 40
+# words of 32 bits into 10 of 128), so no register's name matched the RTL's.
+yosys proc
+opt_clean
+memory -nowiden
+
 synth -top $top -flatten -noabc {*}$synth_options
 opt -purge
 
