@@ -229,11 +229,29 @@ for {set step 1} {$step <= $steps} {incr step} {
 # buffer stands in the region, so the tap net carries the clock out to it.
 # A net shared by gates and registers would get one tree for the gates and
 # a second root buffer in series for the registers.
+#
+# The taps stand in two columns beside the hub, tap_step_y apart along
+# them, rather than all at the hub: the hub lies in the channel between
+# two activation buffers, where the grid is fed from the macros' sides, and
+# sixteen taps legalized into about 3.5 x 3.5 um there drew the block's
+# worst static drop (R13: 13.1 mV on VSS, 2.08% against the 2% limit).
+set tap_count [expr {[dict size $registers] + [dict size $gate_pins]}]
+set tap_rows  [expr {($tap_count + 1) / 2}]
+set tap_index 0
+proc tap_point {index} {
+    global hub_x hub_y tap_rows tap_step_x tap_step_y dbu
+    set column [expr {$index % 2 ? 1 : -1}]
+    set row    [expr {$index / 2 - ($tap_rows - 1) / 2.0}]
+    return [free_point [expr {$hub_x + $column * $tap_step_x * $dbu / 2.0}] \
+                       [expr {$hub_y + $row * $tap_step_y * $dbu}]]
+}
 set tap_nets    {}
 set tap_buffers {}
 foreach {kind pins} [list tap $registers gate_tap $gate_pins] {
     dict for {region members} $pins {
-        set tap_net [add_clock_buffer clock_${kind}_$region $tap_cell $hub_x $hub_y $trunk_net]
+        lassign [tap_point $tap_index] tap_x tap_y
+        incr tap_index
+        set tap_net [add_clock_buffer clock_${kind}_$region $tap_cell $tap_x $tap_y $trunk_net]
         set tap     [[$tap_net getFirstOutput] getInst]
         $tap setSourceType NETLIST
         lappend tap_nets    $tap_net

@@ -29,6 +29,8 @@ set gate_delay_chain     3
 set balance_tolerance    4.0
 set trunk_layers         {M6 M7}
 set trunk_max_length     120.0
+set tap_step_x           5.0
+set tap_step_y           2.7
 
 # Insertion delay at SS: clock pin to the hub, then hub to the register
 # and macro clock pins
