@@ -141,6 +141,11 @@ proc tied {port} {
 
 # Register clock pins behind the ports: the first register of an input,
 # the last of an output. Anything else on a port path is returned apart.
+# Outputs that a reset port gates without a register, by the interface
+# specification (section 8.1: res_tvalid is 0 from the fall of rst_n)
+set reset_gated {{res_tvalid rst_n}}
+set reset_paths {}
+
 proc port_registers {ports} {
     set clock_pins [dict create]
     set others     {}
@@ -159,7 +164,10 @@ proc port_registers {ports} {
         }
         foreach pin $pins {
             set name [get_full_name [$pin instance]]
-            if {[dict exists $::register_pins $name/CLK]} {
+            set pair [list [get_full_name $port] [get_full_name $pin]]
+            if {$pair in $::reset_gated} {
+                lappend ::reset_paths [join $pair " from "]
+            } elseif {[dict exists $::register_pins $name/CLK]} {
                 dict set clock_pins $name/CLK [dict get $::register_pins $name/CLK]
             } elseif {$name ne "" && [string match ICG* [get_property [$pin instance] ref_name]]} {
                 dict set ::gates $name 1
@@ -289,6 +297,9 @@ foreach extreme $extremes {
 }
 if {[llength $constants] > 0} {
     puts "Outputs tied to a constant, without a register: [join $constants ", "]"
+}
+if {[llength $reset_paths] > 0} {
+    puts "Outputs gated by a reset port, without a register: [join $reset_paths ", "]"
 }
 if {[dict size $gates] > 0} {
     puts "Clock gates enabled from a port, left out: [join [dict keys $gates] ", "]"
