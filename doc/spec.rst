@@ -933,8 +933,12 @@ Root buffer        BUFx16f          At the clk pin, inside the south-west
 Trunk repeaters    BUFx16f          At most 120 um apart, up to a hub midway
                                     between the centres of the regions'
                                     registers
-Taps               BUFx16f          At the hub, one for the registers and one
-                                    for the clock gates of each region
+Taps               BUFx16f          Beside the hub, one for the registers and
+                                    one for the clock gates of each region,
+                                    in two columns 5 um apart and rows
+                                    2.7 um apart, which spread their supply
+                                    current over the rails of the channel
+                                    that holds the hub
 Region trees       BUFx8 to BUFx24  Built by the tree builder below each tap,
                                     with the root buffer in the region
 Clock gates        ICGx1 to         At the centre of a group of at most 16

@@ -178,6 +178,34 @@ late insertion and 61.5 ps skew, cfg_clk 79.9 and 2.4 ps), the Vt report
 placed utilization) passed. The views, the integration check and its
 fault case, and the layout picture had not ended.
 
+Second sign-off run: gatesim, power and IR drop
+===============================================
+
+``signoff run signoff/moira_sve.toml -j 6 -D run=... --only
+gatesim,power,ir`` ran on R13's build from 04:07 to about 04:45 the next
+morning, from the project folder at commit 2558749 (the mended bench of
+commit 294e356), beside the first stages of R14. It printed::
+
+    PASS  power        4 of 4 items passed, 1910 s
+    PASS  gatesim      24 of 24 items passed, 2127 s
+    FAIL  ir           1 of 2 items passed, 2281 s
+            fail drop/VSS: 2.079 % (at most 2), 13.1 mV at clock_tap_2_0 (135.81, 97.74)
+    figures: power_mw=87.46
+
+VDD read 1.926% (12.1 mV) at ``clock_delay_cts_190``, beside the same
+spot. The mean drop was 1.5 mV on VSS and 1.9 mV on VDD. The worst point
+is the clock hub, in the channel between the activation buffers
+``u_abuf0`` and ``u_abuf1``, where the sixteen clock taps (BUFx16f), the
+trunk's last buffer and two BUFx24 delay buffers of the tree builder
+had been legalized into about 3.5 x 3.5 um: a map of the worst drop in
+8 um tiles, read from the check's voltage file, gave 13.1 mV there, 2 to
+8.5 mV elsewhere in that channel and in the channel between ``u_wbuf0``
+and ``u_wbuf1``, and 1 to 7 mV over the open core. The grid in the
+channels is fed from the macro grids at their sides. R10's sign-off had
+read 1.80% on VDD and 1.53% on VSS; where its worst point lay was not
+looked up. R13 is therefore not signed off; R14 spreads the taps
+(``runs/r14_release_1_3.rst``).
+
 Pins and outline
 ================
 

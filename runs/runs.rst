@@ -92,7 +92,9 @@ new clock gate, limit 60 ps.
 iteration of detailed routing when the RTL changed again; figures of the
 route repair stage on the guides.
 
-(14) Release 1.3's layout: figures of the final report; no routing
-fault. Its sign-off failed rtl (352 requantizer bank flops named for
-other bits) and gatesim (the bench's power-up judgement of ``reg_ack``),
-and had not ended power, ir and record when the record was written.
+(14) Release 1.3's first layout: figures of the final report; no
+routing fault. Its sign-off failed rtl (352 requantizer bank flops named
+for other bits) and gatesim (the bench's power-up judgement of
+``reg_ack``); a second run of gatesim, power and ir, with the mended
+bench, passed gatesim (24 of 24) and power (87.46 mW) and failed ir
+(2.08% on VSS at the clock hub). No record was written.
