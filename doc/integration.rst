@@ -15,7 +15,8 @@ specification and in the interface specification.
 The figures of sections 4, 5 and 9 to 11 were measured on release
 1.2's final layout, run R09, one ``make signoff`` from a clean checkout of
 commit 14b007d, with parasitics extracted by the kit's rules. Release 1.3
-is a new layout of the macro (run R13, section 12) with the same pins and
+is a new layout of the macro (runs R13 and R14, section 12; neither is
+signed off) with the same pins and
 outline, and these sections have not been measured again on it.
 Figures that rest on the kit's abstract or typical-only SRAM views are
 marked as estimates. R09 is signed off: its
@@ -411,6 +412,7 @@ Resets                   ``res_tvalid`` is 0 from the fall of ``rst_n``; a
                          configuration reset at power-up (section 6)
 Ports, pins and clocks   Unchanged: no new port, and the pins, layers and
                          outline of the LEF are release 1.2's
-Views                    All issued again from release 1.3's layout (run
-                         R13), which is a new layout of the whole macro
+Views                    To be issued again from release 1.3's layout, a
+                         new layout of the whole macro (runs R13 and R14,
+                         neither signed off yet)
 =======================  ===================================================

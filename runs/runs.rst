@@ -37,6 +37,7 @@ R11p   a513217  Probe (11)      -         -          -         -         82     
 R11x   ECO 1    Sign-off (12)   +6.4      0.0        +5.2      0         0 (4)  12,768.3   r11_eco1.rst
 R12    e37faad  Route (13)      +20.2     0.0        +11.0     0         -      12,727.2   r13_release_1_3.rst
 R13    e353ff5  Sign-off (14)   +10.8     0.0        +5.4      0         0      12,845.1   r13_release_1_3.rst
+R14    e353ff5  ECO (15)        +16.2     0.0        +5.3      0         100    12,847.4   r14_release_1_3.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -98,3 +99,8 @@ for other bits) and gatesim (the bench's power-up judgement of
 ``reg_ack``); a second run of gatesim, power and ir, with the mended
 bench, passed gatesim (24 of 24) and power (87.46 mW) and failed ir
 (2.08% on VSS at the clock hub). No record was written.
+
+(15) Release 1.3 again, with synthesis that keeps the RTL's register
+names and the clock taps spread beside the hub (flow commits 2558749 and
+3383396): figures after the ECO stage's threshold swaps; its ECO route
+stopped with 100 routing markers, so no GDS and no sign-off.
