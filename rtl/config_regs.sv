@@ -210,7 +210,9 @@ module config_regs (
 
   assign hold_half = enroll_write & ~pair;
 
-  assign enroll_wr_valid = enroll_write & pair;
+  // No word is written at the edge that enters the core reset, where the
+  // bridge does not count the access as performed
+  assign enroll_wr_valid = enroll_write & pair & ~rst;
   assign enroll_wr_addr  = access_addr[8:1];
   assign enroll_wr_data  = access_addr[0] ? {access_wdata, pending_data}
                                           : {pending_data, access_wdata};

@@ -55,9 +55,13 @@ module reg_bridge (
   // Access state
   // ----------------------------------------------------------------------------
 
-  // access_valid and cross_ack are the handshake state. A request still
-  // raised after a core reset is taken again, so the access is repeated on
-  // the reset values.
+  // access_valid and cross_ack are the handshake state. An access that is
+  // in progress at the edge that enters the core reset is not performed
+  // there, and a request still raised after the reset is taken again on the
+  // reset values. An access performed before that edge keeps its acknowledge
+  // through the reset, so the port sees it and the access is not taken
+  // again: cross_ack and stored_write are defined by the configuration reset
+  // only, and cross_ack falls with the request also during a core reset.
   logic repeat_write;
   logic start;
   logic repeat_start;
@@ -72,9 +76,7 @@ module reg_bridge (
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
-      cross_ack    <= 1'b0;
       ack_trail    <= 6'd0;
-      stored_write <= 1'b0;
     end else begin
       if (start | repeat_start) begin
         access_valid <= 1'b1;
@@ -82,15 +84,22 @@ module reg_bridge (
         access_valid <= 1'b0;
       end
 
-      if (done & ~repeat_write) begin
+      ack_trail <= {ack_trail[4:0], cross_ack};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst & port_reset) begin
+      cross_ack    <= 1'b0;
+      stored_write <= 1'b0;
+    end else begin
+      if (done & ~rst & ~repeat_write) begin
         cross_ack <= 1'b1;
       end else if (~req_sync) begin
         cross_ack <= 1'b0;
       end
 
-      ack_trail <= {ack_trail[4:0], cross_ack};
-
-      if (done) begin
+      if (done & ~rst) begin
         stored_write <= access_stored;
       end
     end
