@@ -66,6 +66,26 @@ global_route -start_incremental
 repair_on_guides 2
 global_route -end_incremental -congestion_report_file $run_dir/reports/8_2_congestion_2.rpt
 
+# Further rounds repair slew and capacitance alone. The nets that a round
+# buffers are routed anew at its end, and their guides can break a limit
+# that the repair met on its estimate: R14's round 2 left two scan-enable
+# nets with 60 pins at up to 442 ps against the limit of 320 ps, which one
+# more repair_design met with two buffers and no change of slack.
+for {set round 3} {$round <= 5} {incr round} {
+    estimate_parasitics -global_routing
+    set slew_violations [sta::max_slew_violation_count]
+    set cap_violations  [sta::max_capacitance_violation_count]
+    utl::info FLW 810 "round $round on the guides: $slew_violations slew and $cap_violations capacitance violations"
+    if {$slew_violations == 0 && $cap_violations == 0} {
+        break
+    }
+    global_route -start_incremental
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $run_dir/reports/8_2_congestion_$round.rpt
+}
+
 # ----------------------------------------------------------------------------
 # Checks and figures
 # ----------------------------------------------------------------------------
@@ -76,6 +96,10 @@ if {$antenna_nets > 0} {
 }
 
 estimate_parasitics -global_routing
+if {[sta::max_slew_violation_count] > 0 || [sta::max_capacitance_violation_count] > 0} {
+    utl::warn FLW 811 "[sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count]\
+ capacitance violations remain on the guides after round 5; the ECO stage repairs them"
+}
 report_stage 8_2_route_repaired
 report_clock_figures 8_2_route_repaired
 report_checks -path_delay max -corner ss -group_path_count 20 -endpoint_path_count 1 \
