@@ -828,6 +828,7 @@ module moira_sve_tb;
   longint rst_n_fall_ps    = 0;
   longint rst_n_rise_ps    = 0;
   longint core_entry_ps    = 0;
+  longint core_entry_cycle = 0;
   longint core_exit_ps     = 0;
   int     cfg_reset_edges  = 0;
   bit     port_defined     = 1'b0;
@@ -878,8 +879,10 @@ module moira_sve_tb;
                        core_reset_edges, feat_tready, wgt_tready));
       if ((core_reset_edges >= 3 || rst_n_rose) && res_tvalid !== 1'b0)
         fail($sformatf("core reset edge %0d: res_tvalid %b, expected 0", core_reset_edges, res_tvalid));
-      if (core_reset_edges == 2)
-        core_entry_ps = now_ps();
+      if (core_reset_edges == 2) begin
+        core_entry_ps    = now_ps();
+        core_entry_cycle = cycle;
+      end
       core_reset_edges++;
       core_exit_edges = 0;
     end else begin
@@ -1544,11 +1547,11 @@ module moira_sve_tb;
   endtask
 
   // Number of the first clk rising edge after time_ps, as cycle counts the
-  // edges, or 0 when an edge lies within 100 ps of that time
-  function automatic longint clk_edge_after(input longint time_ps);
+  // edges, or 0 when an edge lies within margin_ps of that time
+  function automatic longint clk_edge_after(input longint time_ps, input longint margin_ps = 100);
     longint phase;
     phase = (time_ps - longint'(clk_low_ps)) % longint'(clk_period_ps);
-    if (phase < 100 || phase > longint'(clk_period_ps) - 100)
+    if (phase < margin_ps || phase > longint'(clk_period_ps) - margin_ps)
       return 0;
     return (time_ps - longint'(clk_low_ps)) / longint'(clk_period_ps) + 2;
   endfunction
@@ -2022,6 +2025,261 @@ module moira_sve_tb;
     wait_packets_since_reset(base + 3);
   endtask
 
+  // As access_across_core_reset, with rst_n falling fall_ps after reg_req
+  // rises. A fall within 20 ps of a rising clk edge is moved 40 ps later,
+  // so that the edge that samples it is defined.
+  task automatic access_across_timed_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                           input longint fall_ps, output longint ack_ps);
+    logic [31:0] unused;
+    bit          completed;
+    longint      delay_ps;
+
+    delay_ps = (clk_edge_after(now_ps() + fall_ps, 20) == 0) ? fall_ps + 40 : fall_ps;
+    fork
+      reg_transfer(write, address, data, 1'b0, unused, completed);
+      begin
+        #(delay_ps / 1000.0);
+        core_reset_begin(1'b0);
+        core_reset_end();
+      end
+    join
+    while (core_exit_edges < 3)
+      @(negedge clk);
+    if (!completed)
+      fail($sformatf("register access to 0x%03h across a core reset lost", address));
+    ack_ps = ack_sampled_ps;
+  endtask
+
+  // Frame width and layer descriptors of the case, which a core reset clears
+  task automatic program_network();
+    reg_write(REG_FEAT_CHANNELS, case_feat_channels);
+    for (int index = 0; index < 6; index++)
+      reg_write(REG_LAYER_DESC + 12'(index), case_descriptor[index]);
+  endtask
+
+  // ENROLL high halves that complete a word, in the same race. The low half
+  // L of word w is pending when the high half H is raised, and rst_n falls
+  // 2 to 7 2/3 clk cycles later, a third of a cycle more in each case.
+  // Either H completed the word before the reset, which leaves (L, H) and
+  // no half pending, or H is performed after the reset, which leaves the old
+  // word and H pending. Once the carrier has shown the word, a low half L2
+  // of word w and a high half of another speaker's word are written, and L2
+  // completes word w only where H was pending. Words 0 and 1 take turns, so
+  // that each packet shows one case after its reset and the case before it
+  // after L2.
+  localparam int COMPLETION_RACES      = 18;
+  localparam int COMPLETION_FIRST_STEP = 6;
+
+  task automatic run_completion_races(input int projection_tiles);
+    int          u;
+    int          speaker;
+    int          other;
+    int          word_index;
+    int          earlier_index;
+    int          attempts;
+    int          base;
+    int          completed_count;
+    int          late_ack_count;
+    int          pending_count;
+    int          unplaced_count;
+    int          by_edge[4];
+    int          by_edge_completed[4];
+    int          edge_class;
+    int          fits;
+    int          choice[2];
+    int          candidates[2];
+    bit          distinct;
+    bit          earlier_completed;
+    longint      fall_ps;
+    longint      earlier_fall_ps;
+    longint      ack_ps;
+    longint      access_edge;
+    longint      offset;
+    longint      seen;
+    longint      dot;
+    longint      dots[4];
+    logic [63:0] candidate[2][2];
+    logic [63:0] old_word;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [31:0] second_low;
+    logic [11:0] address;
+    ack_place_t  place;
+
+    u       = 0;
+    speaker = int'(expect_file[PACKET_BEATS * u + 16][59:56]);
+    other   = (speaker + 1) % SPEAKERS;
+    if (projection_tiles != 2 || utterance_blocks[u] != 1)
+      fail("core reset run: the completion races need two P tiles and a carrier of one block");
+
+    // The core resets clear THRESHOLD, NORM and MIN_FRAMES
+    for (int s = 0; s < SPEAKERS; s++) begin
+      case_threshold[s] = '0;
+      case_norm[s]      = '0;
+    end
+    expect_min_frames[u] = 0;
+
+    completed_count   = 0;
+    late_ack_count    = 0;
+    pending_count     = 0;
+    unplaced_count    = 0;
+    by_edge           = '{0, 0, 0, 0};
+    by_edge_completed = '{0, 0, 0, 0};
+    edge_class        = 0;
+    earlier_completed = 1'b0;
+    earlier_fall_ps   = 0;
+    fall_ps           = 0;
+    place             = ACK_AFTER_RESET;
+    old_word          = '0;
+    low               = '0;
+    high              = '0;
+    second_low        = '0;
+    address           = REG_ENROLL;
+    for (int w = 0; w < 2; w++) begin
+      candidate[w]  = '{vector_word[speaker][w], vector_word[speaker][w]};
+      candidates[w] = 1;
+    end
+
+    for (int k = 0; k <= COMPLETION_RACES; k++) begin
+      word_index    = k % 2;
+      earlier_index = 1 - word_index;
+
+      if (k < COMPLETION_RACES) begin
+        // L and H such that the packet tells both outcomes of this case and
+        // of the case before apart
+        old_word = vector_word[speaker][word_index];
+        address  = REG_ENROLL + 12'(32 * speaker + 2 * word_index);
+        attempts = 0;
+        do begin
+          if (attempts == 64)
+            fail("core reset run: no ENROLL word found that the carrier's dot product tells apart");
+          attempts++;
+          low  = $urandom();
+          high = $urandom();
+          candidate[word_index]  = '{{high, low}, old_word};
+          candidates[word_index] = 2;
+          for (int i = 0; i < 2; i++)
+            for (int j = 0; j < 2; j++)
+              dots[2 * i + j] = word_dot(u, word_index, candidate[word_index][i]) +
+                                word_dot(u, earlier_index, candidate[earlier_index][j]);
+          distinct = 1'b1;
+          for (int a = 0; a < 4; a++)
+            for (int b = a + 1; b < 4; b++)
+              if (a % 2 < candidates[earlier_index] && b % 2 < candidates[earlier_index] && dots[a] == dots[b])
+                distinct = 1'b0;
+        end while (!distinct);
+
+        reg_write(address, low);
+        fall_ps = longint'(COMPLETION_FIRST_STEP + k) * longint'(clk_period_ps) / 3;
+        reg_acquire();
+        access_edge = clk_edge_after(cfg_edge_ps(cfg_cycle + 1), 1);
+        access_across_timed_reset(1'b1, address + 12'd1, high, fall_ps, ack_ps);
+        reg_release();
+        place = ack_place(ack_ps);
+
+        // The clk edge that performs H, placed as in plan_request, against
+        // the edge that enters the reset
+        offset = core_entry_cycle - (access_edge + 3);
+        if (access_edge == 0)
+          edge_class = -1;
+        else if (offset >= 2)
+          edge_class = 0;
+        else if (offset == 1)
+          edge_class = 1;
+        else if (offset == 0)
+          edge_class = 2;
+        else
+          edge_class = 3;
+        program_network();
+      end else begin
+        candidate[word_index]  = '{vector_word[speaker][word_index], vector_word[speaker][word_index]};
+        candidates[word_index] = 1;
+      end
+
+      // The decision beat's dot product picks one word of each pair
+      rescore(u, projection_tiles);
+      @(negedge clk);
+      base = packets_done;
+      push_utterance(u);
+      wait_embedding_beat(PACKET_BEATS - 1, seen);
+      dot  = longint'(signed'(res_tdata[31:0]));
+      fits = 0;
+      for (int i = 0; i < candidates[word_index]; i++)
+        for (int j = 0; j < candidates[earlier_index]; j++)
+          if (word_dot(u, word_index, candidate[word_index][i]) +
+              word_dot(u, earlier_index, candidate[earlier_index][j]) == dot) begin
+            choice[word_index]    = i;
+            choice[earlier_index] = j;
+            fits++;
+          end
+      if (fits != 1)
+        fail($sformatf("utterance %0d after completion race %0d: dot product %0d fits no expected words of speaker %0d",
+                       u, k, dot, speaker));
+      if (k > 0 && choice[earlier_index] == 1) begin
+        if (earlier_completed)
+          fail($sformatf("ENROLL word %0d of speaker %0d became 0x%016h after its low half alone: %s (rst_n fell %0d ps after reg_req)",
+                         earlier_index, speaker, candidate[earlier_index][1],
+                         "the high half that completed it before the core reset was performed again after it",
+                         earlier_fall_ps));
+        else
+          fail($sformatf("ENROLL word %0d of speaker %0d stayed 0x%016h: %s (rst_n fell %0d ps after reg_req)",
+                         earlier_index, speaker, candidate[earlier_index][1],
+                         "the low half did not complete it with the high half left pending by the core reset",
+                         earlier_fall_ps));
+      end
+      for (int w = 0; w < 2; w++)
+        vector_word[speaker][w] = candidate[w][choice[w]];
+      rescore(u, projection_tiles);
+      wait_packets(base + 1);
+      if (k == COMPLETION_RACES)
+        break;
+
+      earlier_completed = choice[word_index] == 0;
+      earlier_fall_ps   = fall_ps;
+      if (earlier_completed) begin
+        completed_count++;
+        if (place == ACK_IN_RESET || place == ACK_AFTER_RESET)
+          late_ack_count++;
+      end else begin
+        pending_count++;
+      end
+      if (edge_class < 0) begin
+        unplaced_count++;
+      end else begin
+        by_edge[edge_class]++;
+        if (earlier_completed)
+          by_edge_completed[edge_class]++;
+      end
+
+      // L2 completes the word only with a pending H
+      attempts = 0;
+      do begin
+        if (attempts == 64)
+          fail("core reset run: no low half found that the carrier's dot product tells apart");
+        attempts++;
+        second_low = $urandom();
+        if (earlier_completed)
+          candidate[word_index] = '{{high, low}, {high, second_low}};
+        else
+          candidate[word_index] = '{{high, second_low}, old_word};
+      end while (word_dot(u, word_index, candidate[word_index][0]) == word_dot(u, word_index, candidate[word_index][1]));
+      reg_write(address, second_low);
+      reg_write(REG_ENROLL + 12'(32 * other + 31), $urandom());
+      vector_word[speaker][word_index] = candidate[word_index][0];
+    end
+
+    $display("ENROLL high halves completing a word across a core reset, %0d cases:", COMPLETION_RACES);
+    $display("  %0d completed the word before the reset (%0d acknowledged after it took effect), %0d were performed after it",
+             completed_count, late_ack_count, pending_count);
+    $display("  by the clk edge of the access: %0d two or more before the edge that enters the reset (%0d completed before),",
+             by_edge[0], by_edge_completed[0]);
+    $display("  %0d one before (%0d), %0d at that edge (%0d), %0d later (%0d), %0d not placed (on a cfg_clk edge)",
+             by_edge[1], by_edge_completed[1], by_edge[2], by_edge_completed[2], by_edge[3], by_edge_completed[3],
+             unplaced_count);
+    if (completed_count == 0 || late_ack_count == 0 || pending_count == 0 || by_edge[1] == 0 || by_edge[2] == 0)
+      fail("core reset run: the completion races miss a case");
+  endtask
+
   // Core resets in mid-traffic, with register accesses across them
   task automatic run_core_reset();
     logic [31:0] data;
@@ -2141,6 +2399,7 @@ module moira_sve_tb;
     // Register accesses across resets on an idle engine
     run_register_races();
     run_enroll_races(projection_tiles);
+    run_completion_races(projection_tiles);
 
     wait_features_drained();
     wait_results_drained();
