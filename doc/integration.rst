@@ -15,7 +15,7 @@ specification and in the interface specification.
 The figures of sections 4, 5 and 9 to 11 were measured on release
 1.2's final layout, run R09, one ``make signoff`` from a clean checkout of
 commit 14b007d, with parasitics extracted by the kit's rules. Release 1.3
-is a new layout of the macro (runs R13 and R14, section 12; neither is
+is a new layout of the macro (runs R13 to R15, section 12; none is
 signed off) with the same pins and
 outline, and these sections have not been measured again on it.
 Figures that rest on the kit's abstract or typical-only SRAM views are
@@ -406,13 +406,15 @@ Software                 MIN_FRAMES = 0 keeps release 1.2's behaviour; a
                          value acknowledged before an utterance's first
                          beat applies to that utterance
 Resets                   ``res_tvalid`` is 0 from the fall of ``rst_n``; a
-                         write acknowledged during a core reset is kept; a
+                         write acknowledged during a core reset is kept,
+                         and an ENROLL half that completed its word before
+                         the reset is not performed again; a
                          request acknowledged before a configuration reset
                          is not performed again; clk must run during the
                          configuration reset at power-up (section 6)
 Ports, pins and clocks   Unchanged: no new port, and the pins, layers and
                          outline of the LEF are release 1.2's
 Views                    To be issued again from release 1.3's layout, a
-                         new layout of the whole macro (runs R13 and R14,
-                         neither signed off yet)
+                         new layout of the whole macro (runs R13 to R15,
+                         none signed off yet)
 =======================  ===================================================

@@ -387,11 +387,14 @@ ERROR write-1-to-clear in the cycle of a new error   The new error wins and the 
 Request raised during a core reset                   Not performed until the core reset has ended. It is
                                                      then performed on the reset values and acknowledged.
 Core reset during an access                          An access that the core has not performed when it
-                                                     enters its reset is performed after the reset, on the
-                                                     reset values, and then acknowledged. An access that
-                                                     the core performed before the reset can be
-                                                     acknowledged during it, and a read then returns the
-                                                     value from before the reset. A write whose reg_ack is
+                                                     enters its reset, including one in progress at the
+                                                     clk edge at which the reset takes effect, is performed
+                                                     after the reset, on the reset values, and then
+                                                     acknowledged. An access that the core performed
+                                                     before that edge is acknowledged, during the reset or
+                                                     after it, and is not taken again as a new request; a
+                                                     read then returns the value from before the reset. A
+                                                     write whose reg_ack is
                                                      first sampled at 1 after the core entered its reset is
                                                      performed a second time after the reset, ahead of any
                                                      other access, so that its value is kept, and an ENROLL
@@ -441,6 +444,8 @@ below, while the configuration domain keeps running.
 - Every core register returns to its reset value, and an utterance in
   flight is abandoned without a result packet. The state of the register
   port's handshake is kept, and only the configuration reset defines it.
+  An access in progress at the edge that enters the reset is not
+  performed at that edge, in any part (section 7).
   The memories are not cleared, so the enrolled vectors survive a core
   reset, while
   ``THRESHOLD``, ``NORM`` and ``MIN_FRAMES`` return to zero. A write that

@@ -656,11 +656,27 @@ bound of 889 ps, 3 clk cycles and one more for a late first stage), so a
 write sampled up to 4.8 ns before the core entered its reset can be
 repeated too.
 
-The repeat flag and the held fields belong to the handshake of the
-register port, whose state the configuration reset defines, as the
-state of reg_port. The core reset keeps them. The configuration reset,
-synchronized into the core domain, clears the flag when it meets a core
-reset there, and it gives the flag its value at power-up under the
+An access that the core performs before the edge that enters its reset
+keeps its acknowledge through the reset. The acknowledge can be up for
+one clk cycle only before that edge, less than a cfg_clk period, so a
+reset that cleared it could leave the port's synchronizer without a
+sample of it, and the request, still raised, would be taken again after
+the reset: an ENROLL half that completed its word would then be held as
+the pending half. The core's acknowledge therefore stays up through the
+core reset until the request falls, and the flag that marks a write as
+having completed an enrolled word stays too, so that such a write is not
+repeated. An access in progress at the edge that enters the reset is not
+performed there in any part: every register takes its reset value at
+that edge, config_regs writes no enrolled word while the core is in
+reset, and reg_bridge does not count the access, so the request is taken
+again after the reset.
+
+The repeat flag, the core's acknowledge, the stored-word flag and the
+held fields belong to the handshake of the register port, whose state
+the configuration reset defines, as the state of reg_port. The core
+reset keeps them. The configuration reset, synchronized into the core
+domain, clears the two flags and the acknowledge when it meets a core
+reset there, and it gives them their value at power-up under the
 power-up order of the interface specification, section 8, which keeps
 both clocks running during the configuration reset. The configuration
 reset reaches the core domain 6.8 to 12.7 ns after ``cfg_rst_n`` falls
@@ -1253,7 +1269,7 @@ None of the change lies on the 41 accumulator loops.
 12.2 Register port and result valid under reset
 -----------------------------------------------
 
-The three changes for resets are listed in the following table. Section
+The four changes for resets are listed in the following table. Section
 7.3 gives their timing.
 
 ==============  ========================================  ========================================
@@ -1268,6 +1284,13 @@ reg_bridge      ``repeat_write`` and ``ack_trail``: a     A core reset in the wi
                 (``stored_write``). The configuration
                 reset, passed through
                 ``u_port_reset_sync``, clears the flag
+reg_bridge,     ``cross_ack`` and ``stored_write`` kept   An access performed one clk cycle before
+config_regs     through a core reset, and defined by the  the core reset had a one-cycle
+                configuration reset; ``cross_ack`` falls  acknowledge that the reset cleared and
+                with the request also in the reset. No    the port could miss, and a vector word
+                vector word is written while the core is  was written at the edge that enters the
+                in reset (``enroll_wr_valid``)            reset, uncounted; either access was
+                                                          taken again after the reset
 reg_port        ``answered``: set when ``reg_ack``        A configuration reset that met a
                 rises, cleared when ``reg_req`` is        request still raised after its
                 sampled at 0, kept through the            acknowledge took it as a new request,
@@ -1280,4 +1303,8 @@ result_stream   ``res_tvalid`` is the registered valid    AXI4-Stream wants TVAL
 ==============  ========================================  ========================================
 
 The repeated write and the answered mark are tested in the bench's reset
-runs, and the gate of ``res_tvalid`` in its core reset run.
+runs, and the gate of ``res_tvalid`` in its core reset run. That run also
+sweeps the fall of ``rst_n`` in steps of a third of a clk cycle, from 2 to
+7 2/3 clk cycles after ``reg_req`` rises, across 18 ENROLL high halves
+that complete their word, and checks with dot products that a half
+performed before the reset is not held as the pending half after it.
