@@ -1,9 +1,10 @@
 # ============================================================================
 # eco.tcl
 # Timing ECO on the routed database: threshold swaps on the extracted
-# parasitics, which change no wire; where they leave a miss, repair with
-# new and resized cells, incremental global and detailed routing of the
-# nets that changed, and threshold swaps again on that route's extraction
+# parasitics for setup, hold and slew, which change no wire; where they
+# leave a miss, repair with new and resized cells, incremental global and
+# detailed routing of the nets that changed, and threshold swaps again on
+# that route's extraction
 # ============================================================================
 
 # Hold is repaired at TT as well: R06 missed it there by 1.3 ps on a scan
@@ -85,6 +86,7 @@ report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_cou
 # the slack they reach is the layout's.
 set vt_swap::slew_ceiling $eco_slew_ceiling
 vt_swap::close_timing $eco_setup_margin $eco_hold_margin $eco_slvt_limit_pct
+vt_swap::fix_slew $eco_setup_margin $eco_hold_margin $run_dir/reports/9_2_eco_slew.txt
 report_stage 9_2_eco_swapped
 
 set wire_eco [expr {[worst_slack -max] < $eco_floor || [worst_slack -min] < $eco_floor
@@ -211,59 +213,118 @@ if {!$wire_eco} {
     # Detailed route of the changed nets
     # ------------------------------------------------------------------------
 
+    # Nets under a non-default rule (the clock tree's CTS_NDR_16 and the
+    # trunk's clock_trunk) that keep their wires have their rule lifted for
+    # this route and put back after it. The full detailed route draws them
+    # at the LEF's spacing to the rails and to other nets, not at the
+    # rule's 36 nm on M1 to M3, and reports no fault; an incremental route
+    # judges the same wires against the rule and cannot move them: 81 of
+    # R15's 103 markers after this stage's route paired clknet_0_* with
+    # VDD or VSS at 18 and 27 nm, 19 more such a net with another, and
+    # R14's and R11p's routes stopped on the same kind. With the rule
+    # lifted, the untouched wires are judged as the full route judged them.
+    # A net that this stage unrouts keeps its rule and is routed under it.
+    set lifted [dict create]
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set lifted [$net getName] [list $net $rule]
+            $net setNonDefaultRule NULL
+        }
+    }
+    utl::info FLW 956 "ECO route: the rules of [dict size $lifted] routed nets under a non-default rule are lifted for the route"
+
     # A pin left without an access point (DRT-1231) has its net and its
     # neighbours' nets unrouted and the route is run again, up to three times.
     # With nothing changed the database is still fully routed.
+    # Should the incremental route leave markers, every wire is destroyed,
+    # the rules are put back and the block is routed again on its guides,
+    # as the routing stage does: ECO 1's patch on release 1.2's layout
+    # routed clean that way in 67 minutes (runs/r11_eco1.rst) where three
+    # incremental routes had ended at 312 to 330 markers.
     set routed  [expr {$rerouted > 0 || [llength $changed] > 0}]
-    set attempt [expr {$routed ? 0 : 4}]
-    while {$attempt < 4} {
-        incr attempt
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $run_dir/reports/9_2_eco_drc.rpt \
-                -save_guide_updates \
-                -verbose 1
-        } message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
+    set markers 0
+    foreach mode {incremental full} {
+        if {!$routed} {
             break
         }
-        if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-            error $message
+        if {$mode eq "full"} {
+            if {$markers == 0} {
+                break
+            }
+            file copy -force $run_dir/reports/9_2_eco_drc.rpt $run_dir/reports/9_2_eco_drc_incremental.rpt
+            dict for {name entry} $lifted {
+                lassign $entry net rule
+                $net setNonDefaultRule $rule
+            }
+            set lifted [dict create]
+            set unrouted 0
+            foreach net [$block getNets] {
+                if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                    incr unrouted
+                }
+            }
+            utl::warn FLW 957 "$markers routing markers after the incremental route\
+     (reports/9_2_eco_drc_incremental.rpt): every wire is destroyed ($unrouted nets) and the block is routed again on its guides"
         }
-        # The pin's net and the nets of the cells beside it lose their wires
-        set inst [$block findInst $inst_name]
-        set box  [$inst getBBox]
-        set nets [list [[$inst findITerm $pin_name] getNet]]
-        foreach entry [dict get $rows [$box yMin]] {
-            lassign $entry x0 x1 other
-            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
-                foreach iterm [$other getITerms] {
-                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
-                        lappend nets [$iterm getNet]
+        set attempt 0
+        while {$attempt < 4} {
+            incr attempt
+            utl::teeStringBegin
+            set failed [catch {
+                detailed_route \
+                    -output_drc $run_dir/reports/9_2_eco_drc.rpt \
+                    -save_guide_updates \
+                    -verbose 1
+            } message]
+            set log [utl::teeStringEnd]
+            if {!$failed} {
+                break
+            }
+            if {$attempt > 3 || ![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+                error $message
+            }
+            # The pin's net and the nets of the cells beside it lose their
+            # wires, and those under a lifted rule get it back
+            set inst [$block findInst $inst_name]
+            set box  [$inst getBBox]
+            set nets [list [[$inst findITerm $pin_name] getNet]]
+            foreach entry [dict get $rows [$box yMin]] {
+                lassign $entry x0 x1 other
+                if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach} {
+                    foreach iterm [$other getITerms] {
+                        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] in {SIGNAL CLOCK}} {
+                            lappend nets [$iterm getNet]
+                        }
                     }
                 }
             }
-        }
-        foreach net [lsort -unique $nets] {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+            foreach net [lsort -unique $nets] {
+                if {[$net getWire] ne "NULL"} {
+                    odb::dbWire_destroy [$net getWire]
+                }
+                if {[dict exists $lifted [$net getName]]} {
+                    $net setNonDefaultRule [lindex [dict get $lifted [$net getName]] 1]
+                    dict unset lifted [$net getName]
+                }
             }
-        }
-        utl::warn FLW 954 "detailed route attempt $attempt: $inst_name/$pin_name had no access point,\
+            utl::warn FLW 954 "detailed route ($mode) attempt $attempt: $inst_name/$pin_name had no access point,\
      [llength [lsort -unique $nets]] nets around it are unrouted"
-    }
-
-    # The router's marker count exists only once it has run: with nothing
-    # changed it did not, and asking stops the stage (DRT-0002), as a
-    # trial that forced this branch on R08's routed database showed
-    if {$routed} {
-        set markers [detailed_route_num_drvs]
-        if {$markers > 0} {
-            write_db $run_dir/9_2_eco_markers.odb
-            utl::error FLW 952 "$markers routing markers remain after the ECO, see $run_dir/reports/9_2_eco_drc.rpt"
         }
+        # The router's marker count exists only once it has run: with
+        # nothing changed it did not, and asking stops the stage (DRT-0002),
+        # as a trial that forced this branch on R08's routed database showed
+        set markers [detailed_route_num_drvs]
+        utl::info FLW 958 "ECO route ($mode): $markers markers after $attempt attempts"
+    }
+    dict for {name entry} $lifted {
+        lassign $entry net rule
+        $net setNonDefaultRule $rule
+    }
+    if {$markers > 0} {
+        write_db $run_dir/9_2_eco_markers.odb
+        utl::error FLW 952 "$markers routing markers remain after the ECO, see $run_dir/reports/9_2_eco_drc.rpt"
     }
     set antenna_nets [check_antennas -report_file $run_dir/reports/9_2_eco_antenna.rpt]
     if {$antenna_nets > 0} {
@@ -278,6 +339,7 @@ if {!$wire_eco} {
     # patches, so they go into the written one
     set first [llength $vt_swap::swaps]
     vt_swap::close_timing $eco_setup_margin $eco_hold_margin $eco_slvt_limit_pct
+    vt_swap::fix_slew $eco_setup_margin $eco_hold_margin $run_dir/reports/9_2_eco_slew.txt
     vt_swap::apply_to_file $run_dir/9_2_eco.odb $first
 }
 

@@ -234,6 +234,141 @@ proc vt_swap::close_timing {setup_margin hold_margin max_slvt_pct {passes 6} {pa
     return $total
 }
 
+# Pins over their slew limit, from the timer's own report; the count of
+# pins read must equal the timer's count of violations, or the stage stops
+proc vt_swap::slew_violators {file} {
+    report_check_types -max_slew -violators -digits 2 > $file
+    set channel [open $file]
+    set text    [read $channel]
+    close $channel
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    set count [sta::max_slew_violation_count]
+    if {[llength $pins] != $count} {
+        utl::error FLW 968 "slew violations: [llength $pins] pins read from $file, the timer counts $count"
+    }
+    return $pins
+}
+
+# Worst slew over the pins of a net, over the corners
+proc vt_swap::net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} {
+            set worst $slew
+        }
+    }
+    return $worst
+}
+
+# The driving instance of a net, or "" where a port or nothing drives it
+proc vt_swap::driver {net} {
+    set pin [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $pin] != 1} {
+        return ""
+    }
+    return [get_full_name [get_cells -of_objects $pin]]
+}
+
+# Slew violations met by faster flavours of the driver of each violating
+# net and of the drivers ahead of it, up to depth cells back through the
+# first input, nearest first. On R15's routed database the eight pins over
+# the limit (by 0.3 to 6.2 ps) were on a scan-enable net whose BUFx10
+# driver took its input at up to 228 ps from the buffer before it, and on
+# a 135 um net driven by a BUFx2; a swap of the driver to SLVT met the
+# second and brought the first to within 0.2 ps. A swap is kept when it
+# lowers the worst slew on the violating net, raises no violation count
+# and leaves setup and hold at the worst endpoint no worse than their
+# margins (or than before, where already under). Returns the number of
+# swaps.
+proc vt_swap::fix_slew {setup_margin hold_margin file {depth 3} {rounds 4}} {
+    variable log
+    variable swaps
+    set total 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set pins [slew_violators $file]
+        if {[llength $pins] == 0} {
+            break
+        }
+        set nets {}
+        foreach pin $pins {
+            set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            if {$net ni $nets} {
+                lappend nets $net
+            }
+        }
+        set count 0
+        foreach net $nets {
+            set cells {}
+            set at $net
+            for {set level 0} {$level < $depth} {incr level} {
+                set inst [driver $at]
+                if {$inst eq "" || $inst in $cells} {
+                    break
+                }
+                lappend cells $inst
+                set inputs [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == input"]
+                if {[llength $inputs] == 0} {
+                    break
+                }
+                set at [get_full_name [get_nets -of_objects [lindex $inputs 0]]]
+            }
+            foreach inst $cells {
+                set master [get_property [get_cells $inst] ref_name]
+                set new [variant $master faster]
+                if {$new eq ""} {
+                    continue
+                }
+                set violating 0
+                foreach pin [slew_violators $file] {
+                    if {[get_full_name [get_nets -of_objects [get_pins $pin]]] eq $net} {
+                        set violating 1
+                        break
+                    }
+                }
+                if {!$violating} {
+                    break
+                }
+                set slew_before [net_slew $net]
+                set slew_count  [sta::max_slew_violation_count]
+                set cap_count   [sta::max_capacitance_violation_count]
+                set setup_worst [worst max]
+                set hold_worst  [worst min]
+                replace $inst $new
+                set slew_after  [net_slew $net]
+                set keep [expr {$slew_after < $slew_before - 0.05
+                                && [sta::max_slew_violation_count] <= $slew_count
+                                && [sta::max_capacitance_violation_count] <= $cap_count
+                                && [worst max] >= min($setup_margin, $setup_worst)
+                                && [worst min] >= min($hold_margin, $hold_worst)}]
+                if {$keep} {
+                    set line [format "slew  %8.2f -> %8.2f ps  %s  %s -> %s  (%s)" \
+                        $slew_before $slew_after $inst $master $new $net]
+                    lappend log $line
+                    utl::report "threshold swap: $line"
+                    lappend swaps [list [[sta::sta_to_db_inst [get_cells $inst]] getName] $new]
+                    incr count
+                } else {
+                    replace $inst $master
+                }
+            }
+        }
+        utl::info FLW 969 [format "slew swap round %d: %d nets over the limit, %d swaps, %d slew violations left" \
+            $round [llength $nets] $count [sta::max_slew_violation_count]]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+    }
+    sta::arrivals_invalid
+    return $total
+}
+
 proc vt_swap::slvt_share {} {
     set cells 0
     set slvt  0
