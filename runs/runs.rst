@@ -38,7 +38,7 @@ R11x   ECO 1    Sign-off (12)   +6.4      0.0        +5.2      0         0 (4)  
 R12    e37faad  Route (13)      +20.2     0.0        +11.0     0         -      12,727.2   r13_release_1_3.rst
 R13    e353ff5  Sign-off (14)   +10.8     0.0        +5.4      0         0      12,845.1   r13_release_1_3.rst
 R14    e353ff5  ECO (15)        +16.2     0.0        +5.3      0         100    12,847.4   r14_release_1_3.rst
-R15    2a32f8a  ECO (16)        +14.2     0.0        +0.0      0         -      12,805.9   r15_release_1_3.rst
+R15    2a32f8a  Sign-off (16)   +14.1     0.0        +5.4      0         0 (4)  12,806.6   r15_release_1_3.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -108,7 +108,9 @@ stopped with 100 routing markers, so no GDS and no sign-off.
 
 (16) Release 1.3 with the register bridge's acknowledge kept through a
 core reset (RTL commit 2a32f8a) and route repair repairing slew again
-after its incremental route (flow commit e9f548a): figures after the ECO
-stage's threshold swaps (hold +0.01 ps); the stage's wire branch
+after its incremental route (flow commit e9f548a). Its first ECO stage
 stopped with 103 routing markers, 100 of them at clock nets under the
-non-default rule, so no GDS and no sign-off.
+non-default rule; the second, at flow commit 7a319a8 (slew swaps, the
+rule of untouched nets lifted for the ECO route), routed clean. Figures of
+the sign-off, which failed ir only (2.60% on VDD, 2.03% on VSS at the
+clock hub's channel).
