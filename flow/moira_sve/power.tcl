@@ -22,9 +22,8 @@ set_voltage_domain -name Core -power VDD -ground VSS
 # rows in the clock hub's channel between u_abuf0 and u_abuf1: those rows
 # (x = 128.25 to 138.19 um) met one strap of each rail, 5.2 um from two
 # BUFx24 clock buffers at their end. On R15's final database with the grid
-# rebuilt and the signal wires left out, an own estimate
-# (scripts/ir_grid_estimate.tcl: flat input activity of 0.1, the flow's
-# RC, not the sign-off's power) read 21.8 mV
+# rebuilt and the signal wires left out, an own estimate (flat input
+# activity of 0.1, the flow's RC, not the sign-off's power) read 21.8 mV
 # on VDD and 18.4 mV on VSS at that buffer with 5.4 um and 12.5 and
 # 10.4 mV with 2.7 um; its worst over the die fell from 41.6 and 49.4 mV
 # to 24.9 and 23.8 mV.
