@@ -15,7 +15,7 @@ specification and in the interface specification.
 The figures of sections 4, 5 and 9 to 11 were measured on release
 1.2's final layout, run R09, one ``make signoff`` from a clean checkout of
 commit 14b007d, with parasitics extracted by the kit's rules. Release 1.3
-is a new layout of the macro (runs R13 to R15, section 12; none is
+is a new layout of the macro (runs R13 to R16, section 12; none is
 signed off) with the same pins and
 outline, and these sections have not been measured again on it.
 Figures that rest on the kit's abstract or typical-only SRAM views are
@@ -414,7 +414,12 @@ Resets                   ``res_tvalid`` is 0 from the fall of ``rst_n``; a
                          configuration reset at power-up (section 6)
 Ports, pins and clocks   Unchanged: no new port, and the pins, layers and
                          outline of the LEF are release 1.2's
+Power grid               The core's M5 straps stand 2.7 um apart, not
+                         5.4 um (section 9.1), from run R16 on; the M9
+                         supply pins are unchanged. R15, with 5.4 um,
+                         failed the sign-off's 2% drop limit in the clock
+                         hub's channel (2.60% on VDD)
 Views                    To be issued again from release 1.3's layout, a
-                         new layout of the whole macro (runs R13 to R15,
+                         new layout of the whole macro (runs R13 to R16,
                          none signed off yet)
 =======================  ===================================================

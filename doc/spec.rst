@@ -865,7 +865,7 @@ Layer  Use                         Width (um)   Pitch (um)  Direction
 =====  ==========================  ===========  ==========  =========================
 M1     Cell rails                  0.018        0.54        east-west
 M2     Rails doubled over M1       0.018        0.54        east-west
-M5     Core straps                 0.120        5.4         north-south
+M5     Core straps                 0.120        2.7         north-south
 M5     Straps over the SRAMs       0.120        2.7         north-south
 M6     Straps                      0.288        5.4         east-west
 M8     Straps                      1.6          20          east-west
@@ -875,7 +875,12 @@ M9     Straps and supply pins      1.6          20          north-south
 The M1 rails are doubled on M2 so that they reach M5 without a stack of
 four cuts on the 18 nm rail. The SRAMs' M4 supply stripes run east-west
 in each allowed orientation, and the denser M5 straps of the macro grid
-cross them and connect through vias. The via arrays between M6 and M8
+cross them and connect through vias. The core's M5 straps stood 5.4 um
+apart until run R15, whose sign-off read 2.60% of static drop on VDD
+against the 2% limit at the west end of the rows in the clock hub's
+channel between the activation buffers: those rows, 9.9 um wide inside
+the SRAM halos, met one strap of each rail, 5.2 um from two clock buffers
+at their end. The via arrays between M6 and M8
 and between M8 and M9 are spaced to keep the cuts at the kit's minimum
 spacing.
 
