@@ -270,18 +270,8 @@ one M5 strap of each rail, which is a change of the power grid
 (``flow/moira_sve/power.tcl``), so the next layout runs the flow from the
 grid stage; the route, the ECO stage and the sign-off follow as here.
 
-R16, the denser grid
-====================
+R16
+===
 
-R16 is ``make gds`` at commit 9a74cfc in a worktree of its own, 12
-threads, from the grid stage (synthesis, floorplan and scan copied from
-R15, whose inputs are unchanged). Placement, repair and the clock tree
-gave R15's figures; global routing ended with no overflow (M5 5.9% used
-against R15's 5.3%), and route repair at +20.0 ps setup and +11.2 ps hold
-with 91,080 cells. Detailed routing (01:22 to 02:52, 1 hour 30 minutes
-of routing) ended with no fault. The ECO stage's threshold swaps (10 on
-hold paths) and one slew swap (``place9105``, 323.7 to 301.3 ps) left
-setup at +12.3 ps at SS and hold at +2.6 ps, worst over the corners, with
-no slew miss, so the stage changed no wire. The final stage and the GDS
-were running when this record was written; the sign-off has not run on
-R16, so its drop is not known yet.
+R16, with the core's M5 straps every 2.7 um (commit 9a74cfc), has a record
+of its own: ``runs/r16_release_1_3.rst``.

@@ -39,7 +39,7 @@ R12    e37faad  Route (13)      +20.2     0.0        +11.0     0         -      
 R13    e353ff5  Sign-off (14)   +10.8     0.0        +5.4      0         0      12,845.1   r13_release_1_3.rst
 R14    e353ff5  ECO (15)        +16.2     0.0        +5.3      0         100    12,847.4   r14_release_1_3.rst
 R15    2a32f8a  Sign-off (16)   +14.1     0.0        +5.4      0         0 (4)  12,806.6   r15_release_1_3.rst
-R16    2a32f8a  ECO (17)        +12.3     0.0        +2.6      0         0      12,801.0   r15_release_1_3.rst
+R16    2a32f8a  Sign-off (17)   +12.3     0.0        +5.1      0         0 (4)  12,801.0   r16_release_1_3.rst
 =====  =======  ==============  ========  =========  ========  ========  =====  =========  ============================
 
 (1) No routing fault; the sign-off's DRC deck found one V1.S.2 fault in
@@ -120,5 +120,5 @@ clock hub's channel).
 9a74cfc), ``make gds`` with 12 threads from the grid stage: placement and
 tree as R15's, no global-route overflow, detailed route clean (1 hour 30
 minutes), and an ECO stage of threshold swaps alone (10 hold swaps, one
-slew swap), worst over the corners. Its final stage and GDS were running
-when this record was written; no sign-off has run on R16.
+slew swap). Figures of the sign-off, which passed (28 checks; static drop
+1.36% on VDD, 1.05% on VSS).
