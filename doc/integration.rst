@@ -13,17 +13,13 @@ function, the port list and the register map are given in the
 specification and in the interface specification.
 
 The figures of sections 4, 5 and 9 to 11 were measured on release
-1.2's final layout, run R09, one ``make signoff`` from a clean checkout of
-commit 14b007d, with parasitics extracted by the kit's rules. Release 1.3
-is a new layout of the macro (runs R13 to R16, section 12; none is
-signed off) with the same pins and
-outline, and these sections have not been measured again on it.
-Figures that rest on the kit's abstract or typical-only SRAM views are
-marked as estimates. R09 is signed off: its
-sign-off ended ``SIGNOFF PASS``, with setup met by 9.0 ps at SS and hold
-by 5.2 ps at FF inside the macro, and every check of the project passes,
-among them the clock limits of section 4; every port path meets its
-budget at SS, TT and FF in the ``func`` mode (section 5).
+1.3's final layout, run R16 (flow commit 9a74cfc, RTL commit 2a32f8a),
+with parasitics extracted by the kit's rules. Figures that rest on the
+kit's abstract or typical-only SRAM views are marked as estimates. R16 is
+signed off: its sign-off ended ``SIGNOFF PASS``, with setup met by 12.3 ps
+at SS and hold by 5.1 ps at FF inside the macro, and every check of the
+project passes, among them the clock limits of section 4; every port path
+meets its budget at SS, TT and FF in the ``func`` mode (section 5).
 
 2 Views
 =======
@@ -70,7 +66,7 @@ model. Their cells in the GDS are empty.
 3 Placement and pins
 ====================
 
-The outline of run R09, fixed at RTL freeze, is a rectangle of 276.048 by
+The outline, fixed at RTL freeze and the same in every run since R06, is a rectangle of 276.048 by
 172.530 um (47,626.6 um2), with its origin at the lower left corner. It
 holds a core of 269.136 by 168.210 um and a margin of 3.456 um on the east
 and west sides and 2.16 um on the north and south sides. The margin holds
@@ -88,7 +84,7 @@ signal across the macro and reaches it only at its pins. Inside, the four
 SRAMs in a column at the east edge (specification, section 8.2).
 
 The signal pins are grouped by interface in the following table, as
-placed in run R09 (the same as in R06 and R08). The span gives the centres of the first and the last
+placed in run R16 (the same since R06). The span gives the centres of the first and the last
 pin along the edge, in um from the lower left corner of the outline.
 
 =================  ==========================================  =====  ====  ===========================
@@ -125,7 +121,7 @@ clock pins (specification, section 9). All clock buffers and gates are
 SLVT.
 
 The insertion delay of each clock from its pin to the registers in run
-R09 is given in the following table. Min, mean, max and skew are taken
+R16 is given in the following table. Min, mean, max and skew are taken
 midway between the early and the late arrival of each register, which is
 how the port budgets of section 5 count (``scripts/port_clock_report.tcl``).
 The last two columns are the late arrivals under the SDC's 5% derate, with
@@ -135,18 +131,18 @@ delay and 80 ps of skew are judged (``make clock-report``).
 =======  ======  ========  =========  ========  =========  =============  ==============
 Clock    Corner  Min (ps)  Mean (ps)  Max (ps)  Skew (ps)  Late max (ps)  Late skew (ps)
 =======  ======  ========  =========  ========  =========  =============  ==============
-clk      SS      224.9     250.6      284.3     59.4       306.8          65.1
-clk      TT      183.5     202.2      230.4     46.8       253.6          56.7
-clk      FF      162.6     177.6      207.7     45.1       228.9          54.6
-cfg_clk  SS      71.1      73.0       75.3      4.2        81.4           4.7
-cfg_clk  TT      53.3      55.3       57.6      4.3        62.2           4.8
-cfg_clk  FF      44.6      46.7       49.1      4.5        52.8           5.0
+clk      SS      234.1     254.6      284.8     50.7       312.7          61.6
+clk      TT      190.9     205.4      233.6     42.7       256.8          52.3
+clk      FF      167.6     180.4      209.6     42.1       231.4          50.9
+cfg_clk  SS      70.5      72.5       74.2      3.7        80.2           4.3
+cfg_clk  TT      52.9      55.1       56.8      3.9        61.3           4.4
+cfg_clk  FF      44.3      46.6       48.4      4.1        52.2           4.6
 =======  ======  ========  =========  ========  =========  =============  ==============
 
-At SS the late insertion delay (306.8 ps) and skew (65.1 ps) of clk are
-within their limits in R09. To match the neighbouring engines, the top
+At SS the late insertion delay (312.7 ps) and skew (61.6 ps) of clk are
+within their limits in R16. To match the neighbouring engines, the top
 level takes the mean arrival as the macro's insertion delay: a clk edge
-at the pin reaches the average register 250.6 ps later at SS and 177.6 ps
+at the pin reaches the average register 254.6 ps later at SS and 180.4 ps
 later at FF. The six SRAM clock pins load the tree with the input
 capacitance of the typical SRAM view.
 
@@ -186,33 +182,33 @@ Every stream input and output and every register port signal is
 registered at the port, except ``res_tdata[55]``, which is tied to 0
 (interface specification, section 5). ``res_tvalid`` passes one gate after
 its register, which ``rst_n`` holds low in a core reset. The clock arrival at the port
-registers of each interface in run R09 at SS is given in the following
+registers of each interface in run R16 at SS is given in the following
 table, taken midway between early and late as in section 4. The last
 column is the largest distance of a port register from its clock's mean
-arrival over all registers (250.6 ps for clk and 73.0 ps for cfg_clk).
+arrival over all registers (254.6 ps for clk and 72.5 ps for cfg_clk).
 
 ==============  =========  =========  ================  =========  ================
 Interface       Registers  Mean (ps)  Min to max (ps)   Skew (ps)  From mean (ps)
 ==============  =========  =========  ================  =========  ================
-Features in     72         256.2      238.9 to 277.3    38.4       26.7
-Weight tiles    133        244.4      236.4 to 274.8    38.3       24.2
-Results out     66         252.3      246.7 to 256.4    9.7        5.8
-Register port   79         72.9       71.1 to 74.6      3.5        1.9
+Features in     72         272.1      269.2 to 274.5    5.3        19.9
+Weight tiles    133        249.8      242.9 to 273.0    30.1       18.4
+Results out     66         251.4      249.4 to 256.8    7.4        5.2
+Register port   80         72.5       70.5 to 74.2      3.7        2.1
 ==============  =========  =========  ================  =========  ================
 
-At FF the port registers lie within 21.2 ps of the clk mean (177.6 ps)
-and 2.1 ps of the cfg_clk mean (46.7 ps), and at TT within 22.9 ps and
-2.0 ps. The two clock gates of the result skid buffer, whose enable
+At FF the port registers lie within 16.8 ps of the clk mean (180.4 ps)
+and 2.3 ps of the cfg_clk mean (46.6 ps), and at TT within 17.7 ps and
+2.2 ps. The four clock gates of the result skid buffer, whose enable
 comes from ``res_tready``, are left out of the table. The sign-off's
 clocks check counts the flops at the ends of the scan chains as port
-registers as well. It found every port register within 26.7 ps of the
-clk mean at SS in R09, against its bound of 44.5 ps (5% of the period),
-the farthest being ``u_feature_ingest.port_user[1]``.
+registers as well. It found every port register within 19.9 ps of the
+clk mean at SS in R16, against its bound of 44.5 ps (5% of the period),
+the farthest being ``u_feature_ingest.port_user[2]``.
 
 5.3 Port slack
 --------------
 
-The worst slack of the port paths at these budgets in run R09 is given in
+The worst slack of the port paths at these budgets in run R16 is given in
 the following table, setup at SS and hold at FF. The only output of the
 feature and weight streams is their ready signal, and the only input of
 the result stream is ``res_tready``.
@@ -220,19 +216,20 @@ the result stream is ``res_tready``.
 ==============  =============  ==============  ============  =============
 Interface       Setup in (ps)  Setup out (ps)  Hold in (ps)  Hold out (ps)
 ==============  =============  ==============  ============  =============
-Features in     228.0          266.3           11.0          121.4
-Weight tiles    52.0           156.9           13.5          91.9
-Results out     39.7           200.3           19.9          62.6
-Register port   2,687.0        2,587.1         12.5          54.7
+Features in     218.3          272.6           2.4           116.3
+Weight tiles    65.1           218.4           7.7           75.4
+Results out     32.8           142.5           7.6           61.5
+Register port   2,659.4        2,598.6         12.7          54.9
 ==============  =============  ==============  ============  =============
 
-Inside the macro, hold is met by 5.2 ps at FF and setup by 9.0 ps at SS
-in R09. The worst hold path is a lane accumulator bit on an ungated clock
-leaf into a requantizer bank register behind a clock gate, through one
-inverter. Timed flat at the top level, with the chip's clock arriving at
-the macro's pin and the chip's parasitics around it, such a margin can
-read a few ps smaller than the block alone; the chip's flat timing run
-should judge the macro's inner hold paths and not only its ports.
+Inside the macro, hold is met by 5.1 ps at FF and setup by 12.3 ps at SS
+in R16. The worst hold path runs from one context-splicer bank register
+into the scan input of another, a shift path whose hold check the scan
+flop's timing model keeps in the ``func`` mode as well. Timed flat at the
+top level, with the chip's clock arriving at the macro's pin and the
+chip's parasitics around it, such a margin can read a few ps smaller than
+the block alone; the chip's flat timing run should judge the macro's inner
+hold paths and not only its ports.
 
 5.4 Drivers and loads
 ---------------------
@@ -311,7 +308,7 @@ Layer  Use                              Width (um)  Pitch (um)  Direction
 =====  ===============================  ==========  ==========  ===========
 M1     Cell rails                       0.018       0.54        east-west
 M2     Rails doubled over M1            0.018       0.54        east-west
-M5     Core straps                      0.120       5.4         north-south
+M5     Core straps                      0.120       2.7         north-south
 M5     Straps over the SRAMs            0.120       2.7         north-south
 M6     Straps                           0.288       5.4         east-west
 M7     Core straps to M8                0.544       20          north-south
@@ -323,7 +320,7 @@ M9     Straps and supply pins           1.6         20          north-south
 9.2 Power and IR drop
 ----------------------
 
-The sign-off of run R09 measured the power and the static IR drop in the
+The sign-off of run R16 measured the power and the static IR drop in the
 following table at SS, on the testbench's workload of two back-to-back
 utterances of 48 frames. The activity comes from a simulation without
 cell delays, so glitch power is left out. The SRAMs count with the power
@@ -332,15 +329,15 @@ that the specification states for them, 8 mW for each 256x256 macro,
 carry none. Power and IR drop are therefore estimates.
 
 ========================================  ======================
-Figure                                    Value (R09, SS)
+Figure                                    Value (R16, SS)
 ========================================  ======================
-Power on the workload                     86.79 mW (estimate)
+Power on the workload                     87.23 mW (estimate)
 SRAMs, at their stated power              57.01 mW (estimate)
-Clock network                             11.89 mW
-Registers                                 8.32 mW
-Other logic                               9.58 mW
-Static IR drop on VDD                     1.80%, 11.4 mV (estimate)
-Static IR drop on VSS                     1.53%, 9.6 mV (estimate)
+Clock network                             12.21 mW
+Registers                                 8.42 mW
+Other logic                               9.59 mW
+Static IR drop on VDD                     1.36%, 8.6 mV (estimate)
+Static IR drop on VSS                     1.05%, 6.6 mV (estimate)
 ========================================  ======================
 
 The drops are measured from the M9 pins with ideal supplies there. The
@@ -351,7 +348,7 @@ the bumps to the macro's pins must stay within the share that remains.
 10 Threshold-voltage mix
 ========================
 
-The cells of the final layout of run R09 are counted by threshold flavour
+The cells of the final layout of run R16 are counted by threshold flavour
 in the following table (``make vt-report``). Taps, fillers and the SRAMs
 are left out. The specification allows at most 25% SLVT cells and any
 share of LVT. The SLVT cells are mostly the clock tree, its gates and its
@@ -360,10 +357,10 @@ balance buffers.
 =======  ======  =======
 Flavour  Cells   Share
 =======  ======  =======
-LVT      32,160  35.6%
-RVT      56,264  62.3%
-SLVT     1,948   2.16%
-All      90,372  100%
+LVT      33,749  37.1%
+RVT      55,094  60.5%
+SLVT     2,237   2.46%
+All      91,080  100%
 =======  ======  =======
 
 11 Accumulator loops
@@ -371,20 +368,20 @@ All      90,372  100%
 
 The 41 single-cycle loops of the design, the 40 lane accumulators and the
 pooling accumulator (specification, section 4.3), are reported by ``make
-loop-report`` at SS in the ``func`` mode. On the final layout of run R09
+loop-report`` at SS in the ``func`` mode. On the final layout of run R16
 each loop's worst path is a setup check of clk captured one period after
 its launch, every loop register has a timed path back into its own D pin,
 and none of the 8 exceptions of the constraints reaches a loop. The loop
 paths touch no SRAM. The figures are given in the following table.
 
 =========================================  ========================================
-Figure                                     Value (R09)
+Figure                                     Value (R16)
 =========================================  ========================================
 Loops met in one cycle                     41 of 41
-Worst loop slack                           110.1 ps, pooling accumulator
-Worst lane slack                           123.7 ps, channel 5, frame 4
-Lane farthest from the clk pin             channel 4, frame 1, at 247.7 um
-Insertion delay at its 50 flops            267.1 to 272.2 ps, late arrivals with
+Worst loop slack                           83.7 ps, pooling accumulator
+Worst lane slack                           110.6 ps, channel 1, frame 2
+Lane farthest from the clk pin             channel 6, frame 3, at 224.1 um
+Insertion delay at its 50 flops            269.0 to 278.2 ps, late arrivals with
                                            the SDC's 5% derate
 =========================================  ========================================
 
@@ -415,11 +412,9 @@ Resets                   ``res_tvalid`` is 0 from the fall of ``rst_n``; a
 Ports, pins and clocks   Unchanged: no new port, and the pins, layers and
                          outline of the LEF are release 1.2's
 Power grid               The core's M5 straps stand 2.7 um apart, not
-                         5.4 um (section 9.1), from run R16 on; the M9
-                         supply pins are unchanged. R15, with 5.4 um,
-                         failed the sign-off's 2% drop limit in the clock
-                         hub's channel (2.60% on VDD)
-Views                    To be issued again from release 1.3's layout, a
-                         new layout of the whole macro (runs R13 to R16,
-                         none signed off yet)
+                         5.4 um (section 9.1); the M9 supply pins are
+                         unchanged
+Views                    Issued again from release 1.3's layout (run R16),
+                         a new layout of the whole macro; the figures of
+                         sections 4, 5 and 9 to 11 are R16's
 =======================  ===================================================

@@ -873,16 +873,16 @@ M9     Straps and supply pins      1.6          20          north-south
 =====  ==========================  ===========  ==========  =========================
 
 The M1 rails are doubled on M2 so that they reach M5 without a stack of
-four cuts on the 18 nm rail. The SRAMs' M4 supply stripes run east-west
-in each allowed orientation, and the denser M5 straps of the macro grid
-cross them and connect through vias. The core's M5 straps stood 5.4 um
-apart until run R15, whose sign-off read 2.60% of static drop on VDD
-against the 2% limit at the west end of the rows in the clock hub's
-channel between the activation buffers: those rows, 9.9 um wide inside
-the SRAM halos, met one strap of each rail, 5.2 um from two clock buffers
-at their end. The via arrays between M6 and M8
-and between M8 and M9 are spaced to keep the cuts at the kit's minimum
-spacing.
+four cuts on the 18 nm rail. The SRAMs' M4 supply stripes run east-west in
+each allowed orientation, and the denser M5 straps of the macro grid cross
+them and connect through vias. The core's M5 straps stand 2.7 um apart, so
+that each row of the clock hub's channel between the activation buffers,
+9.9 um wide inside the SRAM halos, meets at least three straps of each
+rail; the channel's rows end at two large clock buffers, where the static
+drop is largest (1.36% on VDD and 1.05% on VSS in run R16, against 2.60%
+and 2.03% with straps every 5.4 um in run R15). The via arrays between M6
+and M8 and between M8 and M9 are spaced to keep the cuts at the kit's
+minimum spacing.
 
 The static IR drop is analyzed with 8 mW for each 256x256 macro, 4 mW for
 the 256x128 and 2 mW for the 256x64. Because the macros are abstract
