@@ -128,5 +128,14 @@ make picture                  ``runs/r16_final.png``
 Release run
 ===========
 
-Not run yet when this record was written; the README's section 6 gives
-its result.
+``signoff run signoff/moira_sve.toml -j 8 -D run=/work/r16/build/moira_sve
+--release --out build/rel13_release`` ran from a clean clone of commit
+1715eb9 beside the project folder, from 05:24 to 06:31, and ended::
+
+    SIGNOFF PASS moira_sve: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures equal those of the run with ``--record`` above, and its record
+check passed 18 of 18 items. A first start of the same run at commit
+624d837 was stopped after three minutes, when the documents' commit
+1715eb9 was made, and started again there.
