@@ -139,3 +139,29 @@ Its figures equal those of the run with ``--record`` above, and its record
 check passed 18 of 18 items. A first start of the same run at commit
 624d837 was stopped after three minutes, when the documents' commit
 1715eb9 was made, and started again there.
+
+Clean checkout
+==============
+
+``make signoff THREADS=12`` ran in a clean clone of the project beside the
+project folder, with an empty build folder of its own, from 04:18 (a clone
+of commit 3f9d589, whose flow and RTL are 9a74cfc's) and again from 06:31
+at commit 1715eb9 (documents only in between), after the first detailed
+route was killed by the machine's out-of-memory handler at 06:18 while the
+release run shared the memory; ``make`` then went on from the detailed
+route stage by its content stamps. Its stages gave R16's figures stage by
+stage, its final DEF, Verilog netlist and SPEF are equal to R16's apart from
+their header dates, and its GDS has R16's records apart from the library
+and structure dates. Its ``signoff run signoff/moira_sve.toml`` (08:45 to 09:35)
+ended::
+
+    SIGNOFF PASS moira_sve: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The project checks of ``make signoff`` (xcheck, scan-shift, loop-report,
+clock-report, vt-report, outline-report) ran by hand in that clone on its
+final database, beside the sign-off run, and all passed (08:45 to 09:10);
+they gave R16's figures. ``make signoff`` then ran the same six checks
+itself after the sign-off run (09:35 to 09:58), and each passed. Its last
+steps, the hand-off views, the integration check and its fault case, were
+running when this record was written and were stopped with it; they passed
+on R16's own build (section Project checks).
